@@ -164,6 +164,105 @@ The post-collision distribution is ``f*_i = SAT16(f_i - D_i)``. Without
 saturation, density and momentum are conserved exactly, since the 19 changes
 sum to zero and their first moments are zero by construction.
 
+Note that a deviation is relaxed only while its change in one of the 15
+rounded directions reaches half an LSB. Below that, the rounded changes are
+zero, and so are the four derived ones. In the uniform flow of the relaxation
+example, the magnitude of ``d_e`` falls from 779 LSB to at most 183 LSB within
+three timesteps and stays below that.
+
 The coefficient for a rate ``s`` is encoded as ``RNE`` of
 ``s 2^(p_k + 15) / N'_k``, clamped to 0 to 65535. The reference model's
 encoder is the definition.
+
+Intermediate widths
+~~~~~~~~~~~~~~~~~~~
+
+The tables below bound every intermediate of the collision for any 16-bit
+distributions and any 16-bit coefficients. They are produced by
+``model/widths.py``. The width is that of the smallest two's-complement
+integer that holds the range.
+
+======================= ==== ============= ============
+Value                   Bits Minimum       Maximum
+======================= ==== ============= ============
+Pair sums               17   -65536        65534
+Pair differences        17   -65535        65535
+Moment rho              21   -622592       622573
+Moment e                24   -6291360      6291360
+Moment eps              22   -1572840      1572840
+Moment jx, jy, jz       20   -327675       327675
+Moment qx, qy, qz, piww 20   -524280       524280
+Moment pxx3             21   -786420       786420
+Moment pixx3            21   -1048560      1048560
+Moment pww              20   -393210       393210
+Moment pxy, pyz, pxz    18   -131070       131070
+Moment mx, my, mz       19   -262140       262140
+``j_a j_a``             38   0             107370905625
+``j_a j_b``             38   -107370905625 107370905625
+``P_aa``                24   0             6553400
+``P_ab``                24   -6553400      6553400
+``S``                   26   0             19660200
+======================= ==== ============= ============
+
+The relaxation products ``c_k d_k`` are shown before rounding.
+
+============= === ========== ========= ======= === ========== =========
+Moment        d_k Minimum    Maximum   c_k d_k r_k Minimum    Maximum
+============= === ========== ========= ======= === ========== =========
+e             30  -381637477 8093468   46      31  -763263307 16186689
+eps           29  -4915068   221177382 45      30  -9829986   442348014
+qx, qy, qz    22  -1966050   1966050   38      23  -3932040   3932040
+pxx3          25  -13893220  13893220  41      26  -27786016  27786016
+pixx3         25  -15203920  15203920  41      26  -30407376  30407376
+pww           24  -6946610   6946610   40      25  -13893008  13893008
+piww          24  -7601960   7601960   40      25  -15203688  15203688
+pxy, pyz, pxz 24  -6684470   6684470   40      25  -13368736  13368736
+mx, my, mz    19  -262140    262140    35      20  -524272    524272
+============= === ========== ========= ======= === ========== =========
+
+The update ``f_i - D_i`` is shown before saturation.
+
+========== === === ========= ======== =========
+Directions A_i D_i Minimum   Maximum  f_i - D_i
+========== === === ========= ======== =========
+0          37  26  -697903   31915691 26
+1          36  25  -9931242  7185767  25
+2          36  25  -9931237  7185761  25
+3, 5       36  25  -11274671 8529195  25
+4, 6       36  25  -11274665 8529190  25
+7 to 14    36  25  -9933636  8704891  25
+15 to 18   36  25  -8827765  7599021  25
+========== === === ========= ======== =========
+
+A linear form of the distributions takes its exact range, because every
+distribution varies on its own. Every other value takes the interval of its
+operation applied to the intervals of its operands, and ``RNE`` is monotonic,
+so no input can drive a value outside its range, and a value held at the
+stated width never overflows. The ranges after the momentum products are
+bounds rather than reached extremes, and the tile vectors come within two bits
+of them. A derived change is bounded through its own ``A_i``, because the
+exact accumulators obey the same conservation relations, widened by the
+rounding errors of the changes that it sums (4.5 LSB for ``D_1``, ``D_3`` and
+``D_5``, and 12 LSB for ``D_0``). Two's-complement addition is exact modulo
+``2^w``, so a sum may be formed at the width of its result even where a
+partial sum would need more.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model (``model/lbm_model.py``) computes the collision of one
+site with Python integers, step by step as this section gives it, and a whole
+timestep of the top with pull streaming, periodic wrap and the sub-block order
+of the interface document. It is the definition of bit-exactness, and the RTL
+and every testbench are compared with it. A floating-point collision with the
+same transform and equilibria checks it, together with exact conservation,
+the all-zero fixed point and the coefficient encoder.
+
+The test vectors are written by ``model/gen_vectors.py`` from a fixed seed.
+The tile vectors are eight groups of 256 sites, each group with its own
+coefficients: flow-like sites with typical rates, full-range and saturating
+inputs, the largest operands, coefficients of 0, 1 and 65535, sites chosen
+for rounding ties, and the uniform flow above. The top scenarios load a
+sub-block, run a count of timesteps and give the expected unload. Running the
+generator with ``--check`` rewrites the vectors into a scratch folder and
+fails if any differs from the committed ones.

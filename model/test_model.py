@@ -7,6 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import lbm_model as lbm
 import gen_vectors
+import widths
 
 # scale of the pair of product terms in each scaled deviation, for the error bound
 PRODUCT_WEIGHTS = (57, 33, 0, 0, 0, 4, 4, 2, 2, 1, 1, 1, 0, 0, 0)
@@ -103,6 +104,41 @@ class Collision(unittest.TestCase):
             self.assertEqual(momenta(f), momenta(gen_vectors.uniform_flow_site()))
             for value in history[3:]:
                 self.assertLessEqual(abs(value), floor)
+
+
+class Widths(unittest.TestCase):
+
+    def test_derived_changes_match_accumulators(self):
+        rng = random.Random(5)
+        for _ in range(500):
+            coef = [rng.randint(0, 0xFFFF) for _ in range(lbm.SLOTS)]
+            a = lbm.collide_trace([rng.randint(-32768, 32767) for _ in range(lbm.Q)], coef)["a"]
+            self.assertEqual(a[1], a[2] - (a[7] - a[8] + a[9] - a[10] + a[11] - a[12] + a[13] - a[14]))
+            self.assertEqual(a[3], a[4] - (a[7] - a[8] - a[9] + a[10] + a[15] - a[16] + a[17] - a[18]))
+            self.assertEqual(a[5], a[6] - (a[11] - a[12] - a[13] + a[14] + a[15] - a[16] - a[17] + a[18]))
+            self.assertEqual(sum(a), 0)
+
+    def test_vectors_stay_inside_bounds(self):
+        bounds = dict((name, widths.merged(v)) for name, v in widths.analyse())
+        names = lbm.MOMENT_NAMES
+        for coef, sites in gen_vectors.tile_groups():
+            for f in sites:
+                trace = lbm.collide_trace(f, coef)
+                values = []
+                values += [("m%d %s" % (k, names[k]), v) for k, v in enumerate(trace["m"])]
+                values += [("P_aa", trace["p"][key]) for key in ("xx", "yy", "zz")]
+                values += [("P_ab", trace["p"][key]) for key in ("xy", "yz", "xz")]
+                for slot, k in enumerate(lbm.SLOT_MOMENTS):
+                    values.append(("d_%d %s" % (slot, names[k]), trace["dev"][slot]))
+                    values.append(("c_%d d_%d %s" % (slot, slot, names[k]), trace["prod"][slot]))
+                    values.append(("r_%d %s" % (slot, names[k]), trace["r"][slot]))
+                for i in range(lbm.Q):
+                    label = "derived" if i in lbm.DERIVED else "rounded"
+                    values.append(("A_%d" % i, trace["a"][i]))
+                    values.append(("D_%d %s" % (i, label), trace["d"][i]))
+                    values.append(("f_%d - D_%d" % (i, i), f[i] - trace["d"][i]))
+                for name, v in values:
+                    self.assertTrue(bounds[name].low <= v <= bounds[name].high, (name, v, f, coef))
 
 
 class Encoder(unittest.TestCase):

@@ -215,7 +215,9 @@ def extreme_scenario(rng):
             return rng.choice(corners)
         if pick == 1:
             return extreme_site(rng)
-        return full_range_site(rng)
+        if pick == 2:
+            return full_range_site(rng)
+        return [rng.randint(-4096, 4096) for _ in range(lbm.Q)]
 
     return fill_buffer(site), coef, 1
 

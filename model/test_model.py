@@ -39,6 +39,16 @@ def momenta(f):
     return [sum(row[i] * f[i] for i in range(lbm.Q)) for row in (lbm.M[0], lbm.M[3], lbm.M[5], lbm.M[7])]
 
 
+def lattice_totals(buffer):
+    totals = [0, 0, 0, 0]
+    for d, c in enumerate(lbm.DIRECTIONS):
+        mass = sum(sum(word) for word in buffer[d])
+        totals[0] += mass
+        for axis in range(3):
+            totals[axis + 1] += c[axis] * mass
+    return totals
+
+
 class Transform(unittest.TestCase):
 
     def test_rows_orthogonal(self):
@@ -165,6 +175,15 @@ class Timestep(unittest.TestCase):
         buffer = gen_vectors.fill_buffer(lambda x, y, z: gen_vectors.flow_site(rng, 0.1, 64))
         coef = lbm.encode_rates(gen_vectors.FLOW_RATES)
         self.assertEqual(lbm.timestep(buffer, coef, 8), lbm.timestep(buffer, coef, 4))
+
+    def test_timestep_conserves_totals(self):
+        rng = random.Random(6)
+        buffer = gen_vectors.fill_buffer(lambda x, y, z: gen_vectors.flow_site(rng, 0.1, 256))
+        coef = [rng.randint(0, 0xFFFF) for _ in range(lbm.SLOTS)]
+        before = lattice_totals(buffer)
+        after = lbm.run(buffer, coef, 2)
+        self.assertEqual(lattice_totals(after), before)
+        self.assertIs(lbm.run(buffer, coef, 0), buffer)
 
     def test_streaming_moves_each_direction(self):
         buffer = lbm.new_buffer()

@@ -9,7 +9,7 @@ import lbm_model as lbm
 import gen_vectors
 import widths
 
-# scale of the pair of product terms in each scaled deviation, for the error bound
+# total weight of the momentum products in each scaled deviation
 PRODUCT_WEIGHTS = (57, 33, 0, 0, 0, 4, 4, 2, 2, 1, 1, 1, 0, 0, 0)
 
 

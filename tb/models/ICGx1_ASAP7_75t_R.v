@@ -1,0 +1,19 @@
+`timescale 1ns/1ps
+
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  // transparent while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch <= ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

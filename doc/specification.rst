@@ -9,8 +9,420 @@ tiles, 38 SRAM macros, the feeders that move distributions between them, the
 two stream ports and the APB register file. The core clock is 680 ps
 (1.47 GHz) at the SS corner of ASAP7.
 
-Ports and registers are specified in the interface document. This document
-gives the arithmetic, the pipelines, the clocking, the resets and the
-floorplans.
+What is seen at the ports and in the registers is specified in the interface
+document (Baskunchak-LBM interface). The floorplan is described in the
+floorplan document.
+
+Sizes
+-----
+
+====================== ========================================================
+Item                   Value
+====================== ========================================================
+Sub-block              8 (x) by 16 (y) by 16 (z) sites, 2,048 in all, periodic
+                       in every axis
+Buffer                 two, A and B, each holding one sub-block
+Bank                   ``fakeram_256x128``, 256 words of 128 bits, one per
+                       direction and buffer, 38 in all
+Bank word              one direction of the eight sites of an address
+Bank address           16 z + y
+Tiles                  ``N_TILES``, 8 or 4
+Tile datapath          19 distributions of one site in and out per cycle
+Planned cells          34,000 a tile, 30,000 of the top's own, 302,000 in all
+                       with eight tiles
+Planned flip-flops     about 9,000 a tile, 10,500 of the top's own
+Stream beat            256 bits, two bank words
+Sub-block transfer     2,432 beats
+====================== ========================================================
+
+``N_TILES`` is a parameter of ``lbm_top``. It is set once, after the first
+synthesis, to the value in {4, 8} whose total cell count (``N_TILES`` tiles
+plus the top's own cells) lies nearer to 300,000. With the top at 30,000 cells
+the two choices are equally near for a tile of 45,000 cells, so eight tiles
+stand unless the tile comes out a third over its plan. The ID register reports
+``N_TILES``, and the top testbench prints it beside the timestep figure.
+
+In every cycle of a timestep each of the 19 banks of the read buffer returns
+one word and each bank of the write buffer takes one, 2,432 bits each way.
+This equals eight tiles of 304 bits. A bank is never read and written in the
+same cycle, because the two buffers are separate macros, so single-port
+macros serve.
+
+A stream beat carries two consecutive words of the sub-block order. Their
+directions differ (``d`` and ``d + 1``, or 18 and 0), so they fall in
+different banks, and a load or an unload moves one beat a cycle. A sub-block
+then takes 2,432 cycles (1.65 us).
+
+Timestep
+--------
+
+Streaming is done by pulling. For the home address ``a`` of site row
+(``y``, ``z``), bank ``d`` of the read buffer is read at address
+``16 ((z - c_dz) mod 16) + ((y - c_dy) mod 16)``. The 128-bit word is rotated
+by fixed wiring so that lane ``x`` takes lane ``(x - c_dx) mod 8``. Lane ``x``
+of the 19 rotated words is the input of tile ``x``, with direction ``d`` in
+bits ``16d+15`` to ``16d``. The result of tile ``x`` is written to lane ``x``
+of every bank of the write buffer at the home address. The modulo in the
+address gives the periodic wrap in y and z, and the rotation gives it in x.
+
+A timestep reads the current buffer at all 256 home addresses, one a cycle,
+and writes the other buffer. When its last write has landed, the written
+buffer becomes current (the swap). A run of an odd number of timesteps
+therefore changes the current buffer, and an even number leaves it as it was.
+
+The first reads of a timestep need words written in the last cycles of the
+one before. For example, home address 0 reads direction 15 (0, 1, 1) at
+address 255, which is the last address written. The controller therefore
+starts the next timestep only after the previous one has drained, with no
+forwarding or hazard check.
+
+Top pipeline
+------------
+
+Each home address passes the stages below, one cycle each.
+
+======== =========================================================== ===============
+Cycle    Work                                                        Place
+======== =========================================================== ===============
+A        address counter, 19 read addresses from constant offsets,   controller and
+         registered                                                  bank pairs
+S        address at the SRAM, sampled at the end of the cycle        bank pair
+R0       SRAM data 218 ps after the clock, buffer select, select     bank pair
+         register
+R1       lane rotation (wiring), transport register                  transport strip
+T0 to TL tile, from input register to output register                tile
+W0       transport register, load data select                        transport strip
+W1       write register, drives the write data of both banks of the  bank pair
+         pair
+W2       SRAM write, with ``ce`` and ``we`` on the write buffer's    bank pair
+         bank only
+======== =========================================================== ===============
+
+R0 is the tightest of the top's stages. Of the 680 ps period the SRAM access
+takes 218 ps and the setup uncertainty 20 ps, which leaves about 440 ps, less
+the register's setup time, for the buffer select and the wire within the
+pair's channel. R1 has the whole period for the wire from the bank pair to
+the transport strip. A farther floorplan can add one transport stage each
+way.
+
+The last write of a timestep reaches its SRAM ``L + 7`` cycles after its
+address left cycle A, where ``L`` is the tile latency. A timestep therefore
+takes about ``256 + L + 7`` cycles, 277 with ``L`` at 14. The target is a fill
+of at most 28 cycles beyond ``2048 / N_TILES``, that is, at most 284 cycles a
+timestep with eight tiles and at most 540 with four. At ``L`` of 14 this
+leaves seven cycles for the controller's own overhead and for added transport
+stages. The top testbench measures the timestep length in a sustained run.
+
+With ``N_TILES`` at 4, tile ``t`` takes lane ``t`` in the first cycle of each
+address and lane ``t + 4`` in the second. The read address advances every
+second cycle, the select register holds its word for two cycles, and the
+write register assembles the word over two cycles and writes it once. A
+timestep takes about ``512 + L + 8`` cycles.
+
+Tile pipeline
+-------------
+
+The tile applies the arithmetic of `Collision arithmetic`_ to one site per
+cycle. Its stage plan is as follows.
+
+====== =====================================================================
+Stage  Work
+====== =====================================================================
+0      input register for ``f_in``, ``f_in_valid`` and ``coef``
+1      nine pair sums and differences, carry-save trees of the moments
+2      carry-propagate adders, moment register
+3 to 4 six momentum products, each rounded at 14 fraction bits
+5      equilibrium and the 15 scaled deviations
+6 to 7 15 relaxation products, each rounded once at 14 fraction bits
+8 to 9 inverse transform at 25 fraction bits, carry-save then
+       carry-propagate, even and odd parts per pair
+10     rounding of 15 direction changes, directions 0, 1, 3 and 5 from
+       conservation of mass and momentum
+11     update ``f - D`` with saturation to 16 bits, output register
+====== =====================================================================
+
+The latency ``L`` runs from the input register to the output register and is
+at most 14 cycles. The stage table above is the plan for it. The input
+distributions travel in a delay line beside the datapath to the update, and
+the valid bit travels with its site. The intermediate widths are given in
+`Collision arithmetic`_.
+
+The tile holds its own clock gate at the root of its clock tree, in a wrapper
+around the kit's integrated clock gate. The gate is open while ``clk_en``,
+``scan_en`` or the tile's reset is asserted.
+
+Stream load and unload
+----------------------
+
+Both ports use the sub-block order of the interface document. Beats are
+registered at the port in the port strip and carried to and from the
+transport strip by further register stages, because the farthest banks are
+more than 500 um from the west edge.
+
+A load writes the buffer that is not current. At W0 the load data select puts
+the two words of a beat on the write paths of their banks, and W1 and W2
+follow as in a timestep. The write path takes a beat every cycle, so
+``s_axis_tready`` never falls within a load. After the last beat it stays low
+until the loaded buffer has become current, so that a second load cannot
+overwrite a sub-block that is still waiting.
+
+An unload starts on an unload command and reads the current buffer, two
+words a cycle. Reads are issued on credit from an output FIFO in the port
+strip, which drives ``m_axis``. The issuer holds one credit for each free
+FIFO entry, spends one on each read, and gets it back when a beat is taken at
+the port. The FIFO must be at least as deep as the round trip, which is the
+number of cycles from a read's cycle A to its FIFO write plus the number from
+a handshake at the port to the returned credit at the issuer. With A, S, R0,
+R1, two register stages to the port strip and the FIFO write, and three stages
+for the credit, the round trip is about 10 cycles. A FIFO of that depth keeps
+one beat a cycle and loses no beat when ``m_axis_tready`` falls.
+
+Load and unload can run together, because they use different buffers and so
+never meet on a bank. The loaded buffer becomes current in the cycle after
+its last beat is written, unless an unload has been accepted by then. In that
+case it becomes current when the unload ends, so that the unload sends one
+sub-block throughout.
+
+Commands
+--------
+
+The register map is given in the interface document. A CONTROL write carries
+one of two commands, start or unload, from the ``pclk`` domain to the core
+through a four-phase handshake.
+
+====== ====== ===============================================================
+Phase  Domain Action
+====== ====== ===============================================================
+1      pclk   the write is accepted, the command kind is held, ``busy`` is
+              set, and the request rises once the acknowledge is low
+2      clk    the core sees the request, captures the kind, the timestep count
+              and the coefficients, runs or refuses the command, sets the
+              completed count and the refused flag, and raises the acknowledge
+3      pclk   the register file sees the acknowledge, copies the count and the
+              refused flag, sets ``done``, clears ``busy`` and lowers the
+              request
+4      clk    the core sees the request low and lowers the acknowledge
+====== ====== ===============================================================
+
+The held data cannot change while the request is high, because writes to
+TIMESTEPS and the coefficients are refused while ``busy`` is set. The count
+and the refused flag stay stable from phase 2 until the core accepts the next
+command, which cannot happen before phase 4. The acknowledge is raised only
+when the command has completed or been refused, so ``done`` and ``COMPLETED``
+change together. A count of 0 completes in the cycle after it is accepted.
+
+Most refusals are decided in the register file with ``pslverr``. The register
+file sees the core's load and unload state through synchronizers that lag,
+so the core checks again and refuses a start that arrives while a load is in
+progress. A start that meets the first beat of a load in the same cycle is
+refused.
+
+The core accepts a request only after it has seen it low since its own reset
+ended and since its previous command. If the register file is reset while a
+command runs, the request falls before the acknowledge rises. The command
+then runs to its end without an acknowledge, and a request that is high by
+then belongs to a new command and is accepted at once.
+
+If the register file sees ``core_ready`` fall while a command is pending, it
+drops the command and lowers the request. A fall of ``core_ready`` seen in
+the same ``pclk`` cycle as the acknowledge also drops the command.
+
+Clocks and crossings
+--------------------
+
+========= ======= ============== ===========================================
+Clock     Port    Functional     Scan shift
+========= ======= ============== ===========================================
+core      clk     680 ps         5.0 ns
+APB       pclk    10 ns          5.0 ns
+========= ======= ============== ===========================================
+
+The two clocks are asynchronous. Only the signals below cross between them,
+each through a two-flip-flop synchronizer in a wrapper or as held data.
+
+=============================== ========== ==================================
+Signal                          Direction  Scheme
+=============================== ========== ==================================
+command request                 pclk to    four-phase level, synchronizer
+                                clk
+command acknowledge             clk to     four-phase level, synchronizer
+                                pclk
+command kind, timestep count,   pclk to    held data, stable while the
+coefficients                    clk        request is high
+completed count, refused flag   clk to     held data, stable while the
+                                pclk       acknowledge is high
+``core_ready``                  clk to     synchronizer
+                                pclk
+``current``, ``load_active``,   clk to     one synchronizer each,
+``unload_active``,              pclk       ``load_error`` sticky in the core
+``load_error``
+=============================== ========== ==================================
+
+The coefficients are held in the core from the accepted start and driven to
+every tile through the transport strip. They are stable for the whole run.
+
+Resets
+------
+
+Each reset passes a two-flip-flop synchronizer in its own domain and is
+applied synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset. The outcome of each reset at the ports and in the registers, and each
+minimum length, are given in the interface document.
+
+A core reset alone clears the controller, the stream ports, the output FIFO,
+the acknowledge and the core's copy of the status. The top drives each
+tile's reset from the synchronized core reset, and the tile's clock gate is
+open while that reset is asserted, so the valid bits clear even though the
+controller's reset value of ``clk_en`` is 0. The register file sees
+``core_ready`` fall, drops a pending command, and refuses commands until
+``core_ready`` has risen again.
+
+An APB reset alone clears the register file and its request. The core sees
+only the request fall. A command that it is running then ends without an
+acknowledge, as described under `Commands`_, so this reset never starts or
+stops a run.
+
+The minimum of four ``pclk`` periods is long enough for every step below.
+
+- An APB reset that is low for four ``pclk`` periods spans four rising edges.
+  The first may be lost to metastability, the next two fill the
+  synchronizer, and the fourth applies the reset to every register of the
+  domain.
+- The core reset is much longer than its own synchronizer needs (59 ``clk``
+  periods against three). It must be long enough for the register file to
+  see ``core_ready`` fall, or a pending request would stay high and never be
+  acknowledged. ``core_ready`` is low for the length of the reset to within
+  one ``clk`` period, which spans at least three ``pclk`` edges. At most one
+  of them is lost to metastability.
+- The tile's gate is open from the first cycle of the tile's reset, so one
+  enabled edge clears the valid bits. The reset lasts more than 50 ``clk``
+  cycles at the tile.
+- After an APB reset the request stays low for at least two ``pclk``
+  periods before a new CONTROL write can raise it, which spans many ``clk``
+  edges, so the core always sees the fall.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. Chains never mix clock domains and hold
+at most 1,000 flip-flops, and the flow aims at 900. The chains are stitched
+in the layout, by location, after a first global placement.
+
+============ =========================== ===================== ==============
+Level        Chains                      Flip-flops per chain  Scan ports
+============ =========================== ===================== ==============
+tile         ``S_T`` = 11, ``clk``       about 820             ``scan_in``,
+                                                               ``scan_out``
+                                                               [10:0]
+top, own     13 on ``clk``, 1 on         about 810 on ``clk``  part of the
+             ``pclk``                                          top's ports
+top, ports   ``11 N_TILES + 14``, 102                          ``scan_in``,
+             with eight tiles                                  ``scan_out``
+============ =========================== ===================== ==============
+
+Eleven tile chains follow from 9,000 flip-flops at 900 a chain, with one
+spare for growth. The order of the top's scan ports is given in the interface
+document.
+
+In shift mode ``scan_en`` opens every tile clock gate and holds the ``ce``
+of every SRAM low, so the shift neither depends on ``clk_en`` nor disturbs a
+macro.
+
+In functional mode the controller raises a tile's ``clk_en`` one cycle before
+the first site of a timestep and lowers it when ``f_out_valid`` has returned
+to 0. The tiles are therefore gated between timesteps and whenever no run is
+active, through loads, unloads and idle time.
+
+Modes and timing targets
+------------------------
+
+====== ============ ============================================
+Mode   Name         Case analysis
+====== ============ ============================================
+func   functional   ``scan_en`` = 0
+shift  scan shift   ``scan_en`` = 1
+====== ============ ============================================
+
+======================= ====================================================
+Target                  Value
+======================= ====================================================
+core clock              680 ps (1.47 GHz) at SS, 0.63 V, 100 C, with 5% OCV
+hold                    at SS and FF
+clock uncertainty       20 ps setup, 8 ps hold, in every mode
+APB clock               10 ns, asynchronous to the core clock
+scan shift              200 MHz on both clocks
+stream ports            272 ps input and output delay
+APB ports               4.5 ns input and output delay
+tile latency            at most 14 cycles
+timestep fill           at most 28 cycles beyond ``2048 / N_TILES``
+Vt mix                  at most 28% SLVT and at least 35% RVT of the cells,
+                        in every tile and in the top
+static IR drop          at most 3% on VDD and on VSS
+======================= ====================================================
+
+The SRAMs have only a typical timing view, so they are derated by 10% and
+every figure on a path through them is an estimate.
+
+A stream output leaves 680 - 272 - 20 = 388 ps for the clock arrival at the
+port register, its clock-to-output delay and the wire to the pin. A stream
+input leaves the same, less setup, for the wire and the clock arrival. The
+stream port registers are therefore placed in the port strip, next to their
+pins, and clocked near the mean arrival of the clock tree. The APB ports leave
+5.5 ns of the 10 ns period and are not critical.
+
+Floorplan
+---------
+
+The top is an L. Its bounding box is twice as wide as tall, and its northeast
+corner (35% of the width and half the height) is left to the chip's HBM PHY.
+The stream and APB ports are on the west edge, with no pins on the notch
+edges, and plain channels between tiles are at most 12 um. The floorplan
+document gives the outline, the placement of the banks, the tiles and the
+strips, and the pin order.
+
+The tile is 1:2 (width to height) at 66% utilization. With about 6,000 um2 of
+cells its area is about 9,100 um2, so it measures about 68 by 136 um. Data
+flows west to east inside it.
+
+===== =======================================================================
+Edge  Pins
+===== =======================================================================
+west  ``f_in[303:0]``, ``f_in_valid``
+east  ``f_out[303:0]``, ``f_out_valid``
+north ``clk``, ``clk_en``, ``rst_n``, ``coef[239:0]``, ``scan_en``,
+      ``scan_in``, ``scan_out``
+===== =======================================================================
+
+Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Power
+-----
+
+The static IR drop of 3% is shared between the levels, because their drops
+add. A tile may drop 1% from its M6 supply pins to its cells, and the top may
+drop 2% from the bumps to the tile pins, the SRAM pins and its own cells. The
+top is fed from a bump array on M9 whose pitch is an integration assumption
+given in the floorplan document.
+
+Each SRAM counts as 3 mW while accessed. During a run all 38 are accessed in
+every cycle, so the SRAMs draw 114 mW. The top's analysis takes each tile's
+power from the tile's own sign-off run, so the tiles' current is part of the
+top's drop. This will be confirmed by the first complete sign-off run of the
+top.
+
+The tile carries its grid up to M6, with supply pins on M6, so the top can
+route M7 over it. The top carries power on M8 and M9, with M5 straps over the
+SRAMs, whose supply pins are M4 straps, and M7 straps over the tiles.
+
+Vt and leakage recovery
+-----------------------
+
+Closure uses LVT and SLVT cells where the multiplier and tree paths need
+them. After routing, a recovery stage at each level swaps cells to RVT where
+slack allows, and setup and hold are timed again at every corner after each
+pass. The cells on the tile's port paths are left untouched, so the tile's
+timing views stay valid for the top. The tile is recovered before the top
+takes its views. Each level reports its Vt mix and its TT leakage before and
+after recovery.
 
 .. include:: arithmetic.rst

@@ -44,9 +44,9 @@ stand unless the tile comes out a third over its plan. The ID register reports
 
 In every cycle of a timestep each of the 19 banks of the read buffer returns
 one word and each bank of the write buffer takes one, 2,432 bits each way.
-This equals eight tiles of 304 bits. A bank is never read and written in the
-same cycle, because the two buffers are separate macros, so single-port
-macros serve.
+This equals eight tiles of 304 bits. The read and write buffers are separate
+macros, so every bank has at most one access a cycle and single-port macros
+serve.
 
 A stream beat carries two consecutive words of the sub-block order. Their
 directions differ (``d`` and ``d + 1``, or 18 and 0), so they fall in
@@ -56,8 +56,8 @@ then takes 2,432 cycles (1.65 us).
 Timestep
 --------
 
-Streaming is done by pulling. For the home address ``a`` of site row
-(``y``, ``z``), bank ``d`` of the read buffer is read at address
+Streaming is done by pulling. For the home address ``16 z + y``, bank ``d``
+of the read buffer is read at address
 ``16 ((z - c_dz) mod 16) + ((y - c_dy) mod 16)``. The 128-bit word is rotated
 by fixed wiring so that lane ``x`` takes lane ``(x - c_dx) mod 8``. Lane ``x``
 of the 19 rotated words is the input of tile ``x``, with direction ``d`` in
@@ -101,12 +101,12 @@ W2       SRAM write, with ``ce`` and ``we`` on the write buffer's    bank pair
 R0 is the tightest of the top's stages. Of the 680 ps period the SRAM access
 takes 218 ps and the setup uncertainty 20 ps, which leaves about 440 ps, less
 the register's setup time, for the buffer select and the wire within the
-pair's channel. R1 has the whole period for the wire from the bank pair to
-the transport strip. A farther floorplan can add one transport stage each
+pair's channel. R1 has nearly the whole period for the wire from the bank
+pair to the transport strip. A farther floorplan can add one transport stage each
 way.
 
-The last write of a timestep reaches its SRAM ``L + 7`` cycles after its
-address left cycle A, where ``L`` is the tile latency. A timestep therefore
+The last write of a timestep is made ``L + 7`` cycles after the cycle A of
+its address, where ``L`` is the tile latency. A timestep therefore
 takes about ``256 + L + 7`` cycles, 277 with ``L`` at 14. The target is a fill
 of at most 28 cycles beyond ``2048 / N_TILES``, that is, at most 284 cycles a
 timestep with eight tiles and at most 540 with four. At ``L`` of 14 this
@@ -314,7 +314,7 @@ Level        Chains                      Flip-flops per chain  Scan ports
 tile         ``S_T`` = 11, ``clk``       about 820             ``scan_in``,
                                                                ``scan_out``
                                                                [10:0]
-top, own     13 on ``clk``, 1 on         about 810 on ``clk``  part of the
+top, own     13 on ``clk``, 1 on         about 800 on ``clk``  part of the
              ``pclk``                                          top's ports
 top, ports   ``11 N_TILES + 14``, 102                          ``scan_in``,
              with eight tiles                                  ``scan_out``
@@ -404,8 +404,8 @@ drop 2% from the bumps to the tile pins, the SRAM pins and its own cells. The
 top is fed from a bump array on M9 whose pitch is an integration assumption
 given in the floorplan document.
 
-Each SRAM counts as 3 mW while accessed. During a run all 38 are accessed in
-every cycle, so the SRAMs draw 114 mW. The top's analysis takes each tile's
+Each SRAM counts as 3 mW while accessed. During a run with eight tiles all 38
+are accessed in every cycle, so the SRAMs draw 114 mW. The top's analysis takes each tile's
 power from the tile's own sign-off run, so the tiles' current is part of the
 top's drop. This will be confirmed by the first complete sign-off run of the
 top.

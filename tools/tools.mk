@@ -1,0 +1,6 @@
+# commands of the team's tools; the rest of the build names only these
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+SIM = poppy
+EQUIV = eqcheck

@@ -1,0 +1,116 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+THREADS ?= 6
+PYTHON ?= python3
+ABSTRACT_SOURCE ?= place
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+LEVELS := lbm_tile lbm_top
+STAGES := synth floorplan place cts grt
+synth_FILE := 1_synth
+floorplan_FILE := 2_floorplan
+place_FILE := 3_place
+cts_FILE := 4_cts
+grt_FILE := 5_grt
+
+# design inputs of each level
+lbm_tile_RTL := rtl/lbm_clock_gate.sv $(filter-out rtl/lbm_tile.sv,$(wildcard rtl/lbm_tile_*.sv)) rtl/lbm_tile.sv
+lbm_tile_LAST := place
+lbm_top_RTL := $(wildcard rtl/*.sv)
+lbm_top_BLACKBOXES := lbm_tile
+lbm_top_MACROS := fakeram_256x128
+lbm_top_BLOCKS := lbm_tile
+lbm_top_LAST := place
+
+-include $(wildcard flow/*.mk)
+
+# scripts that each stage runs
+common_SCRIPTS := flow/common/platform.tcl flow/common/load.tcl
+floorplan_SCRIPTS := $(common_SCRIPTS) flow/common/floorplan.tcl flow/common/scan_swap.tcl
+place_SCRIPTS := $(common_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
+cts_SCRIPTS := $(common_SCRIPTS) flow/common/cts.tcl
+grt_SCRIPTS := $(common_SCRIPTS) flow/common/grt.tcl
+abstract_SCRIPTS := $(common_SCRIPTS) flow/common/abstract.tcl
+
+stamps := $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),build/$(level)/$($(stage)_FILE).stamp) build/$(level)/abstract.stamp)
+databases := $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),build/$(level)/$($(stage)_FILE).odb))
+.SECONDARY: $(stamps) $(databases) $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
+
+level_files = $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc
+block_stamps = $(foreach block,$($(1)_BLOCKS),build/$(block)/abstract.stamp)
+block_views = $(foreach block,$($(1)_BLOCKS),build/$(block)/abstract/$(block).lef)
+
+.PHONY: all FORCE abstract ci-flow
+all: $(foreach level,$(LEVELS),build/$(level)/final.def) abstract
+abstract: build/lbm_tile/abstract/lbm_tile.lef
+
+# stamps
+build/%/1_synth.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(SYNTH) $(THREADS)" $(SYNTH_SCRIPT) flow/common/platform.tcl constraints/$*.sdc $($*_RTL)
+
+build/%/2_floorplan.stamp: build/%/1_synth.stamp $$(call block_stamps,$$*) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $(filter %.stamp,$^) $(floorplan_SCRIPTS) $(call level_files,$*)
+
+build/%/3_place.stamp: build/%/2_floorplan.stamp FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(place_SCRIPTS) $(call level_files,$*)
+
+build/%/4_cts.stamp: build/%/3_place.stamp FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(cts_SCRIPTS) $(call level_files,$*)
+
+build/%/5_grt.stamp: build/%/4_cts.stamp FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(grt_SCRIPTS) $(call level_files,$*)
+
+build/%/abstract.stamp: build/%/$$($$(ABSTRACT_SOURCE)_FILE).stamp FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $(ABSTRACT_SOURCE)" $< $(abstract_SCRIPTS) $(call level_files,$*)
+
+# stages
+layout_env = LEVEL=$(1) BLOCKS="$($(1)_BLOCKS)" SDC=constraints/$(1).sdc THREADS=$(THREADS)
+
+build/%/1_synth.v: build/%/1_synth.stamp
+	LEVEL=$* RTL_FILES="$($*_RTL)" BLACKBOXES="$($*_BLACKBOXES)" MACROS="$($*_MACROS)" \
+	  SDC=constraints/$*.sdc THREADS=$(THREADS) OUT=$@ REPORT=build/$*/1_synth.rpt \
+	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee build/$*/1_synth.log
+
+build/%/2_floorplan.odb: build/%/2_floorplan.stamp | build/%/1_synth.v $$(call block_views,$$*)
+	$(call layout_env,$*) CORNERS=SS NETLIST=build/$*/1_synth.v OUTPUT=build/$*/2_floorplan \
+	  $(PNR) flow/common/floorplan.tcl 2>&1 | tee build/$*/2_floorplan.log
+
+build/%/3_place.odb: build/%/3_place.stamp | build/%/2_floorplan.odb
+	$(call layout_env,$*) CORNERS=SS INPUT_DB=build/$*/2_floorplan.odb OUTPUT=build/$*/3_place \
+	  $(PNR) flow/common/place.tcl 2>&1 | tee build/$*/3_place.log
+
+build/%/4_cts.odb: build/%/4_cts.stamp | build/%/3_place.odb
+	$(call layout_env,$*) CORNERS="SS FF" INPUT_DB=build/$*/3_place.odb OUTPUT=build/$*/4_cts \
+	  $(PNR) flow/common/cts.tcl 2>&1 | tee build/$*/4_cts.log
+
+build/%/5_grt.odb: build/%/5_grt.stamp | build/%/4_cts.odb
+	$(call layout_env,$*) CORNERS="SS FF" INPUT_DB=build/$*/4_cts.odb OUTPUT=build/$*/5_grt \
+	  $(PNR) flow/common/grt.tcl 2>&1 | tee build/$*/5_grt.log
+
+build/%/abstract/lbm_tile.lef: build/%/abstract.stamp | build/%/$$($$(ABSTRACT_SOURCE)_FILE).odb
+	mkdir -p build/$*/abstract
+	for corner in SS TT FF; do \
+	  $(call layout_env,$*) CORNERS=$$corner INPUT_DB=build/$*/$($(ABSTRACT_SOURCE)_FILE).odb \
+	    OUTPUT=build/$*/abstract/$*_$$corner VIEW=lib \
+	    $(PNR) flow/common/abstract.tcl 2>&1 | tee build/$*/abstract_$$corner.log || exit 1; \
+	done
+	$(call layout_env,$*) CORNERS=SS INPUT_DB=build/$*/$($(ABSTRACT_SOURCE)_FILE).odb \
+	  OUTPUT=build/$*/abstract/$* VIEW=lef $(PNR) flow/common/abstract.tcl 2>&1 | tee build/$*/abstract_lef.log
+
+# the latest stage of each level
+build/%/final.def: build/%/$$($$($$*_LAST)_FILE).stamp | build/%/$$($$($$*_LAST)_FILE).odb
+	cp build/$*/$($($*_LAST)_FILE).odb build/$*/final.odb
+	cp build/$*/$($($*_LAST)_FILE).def $@
+
+# one level up to one stage: make place-lbm_tile
+$(foreach level,$(LEVELS),$(foreach stage,synth,$(eval $(stage)-$(level): build/$(level)/1_synth.v)))
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(stage)-$(level): build/$(level)/$($(stage)_FILE).odb)))
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
+
+clean-%:
+	rm -rf build/$*

@@ -1,0 +1,51 @@
+source flow/common/platform.tcl
+
+set level $::env(LEVEL)
+set build_dir build/$level
+set blocks $::env(BLOCKS)
+set corners $::env(CORNERS)
+source flow/$level/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach name $macro_masters {
+  read_lef [macro_lef $name]
+}
+foreach name $blocks {
+  read_lef build/$name/abstract/$name.lef
+}
+
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set scope {}
+  if {[llength $corners] > 1} {
+    set scope [list -corner $corner]
+  }
+  foreach lib [corner_libs $corner] {
+    read_liberty {*}$scope $lib
+  }
+  foreach name $macro_masters {
+    read_liberty {*}$scope [macro_lib $name]
+  }
+  foreach name $blocks {
+    read_liberty {*}$scope build/$name/abstract/${name}_$corner.lib
+  }
+}
+
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $level
+}
+
+set ::env(SIGNOFF_MODE) flow
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells

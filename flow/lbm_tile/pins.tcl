@@ -1,0 +1,61 @@
+# Distributions enter on the west edge and leave on the east edge, bit k of
+# f_out level with bit k of f_in, so that each direction's bits cross the
+# tile in one band. Control, coefficients, scan and clock are on the north
+# edge, with the clock in the middle over the clock gate.
+set block [ord::get_db_block]
+
+proc ports_by_index {block pattern} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name] && [regexp {\[([0-9]+)\]$} $name -> index]} {
+      lappend found [list $index $name]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+set west [concat f_in_valid [ports_by_index $block {f_in\[*}]]
+set east [concat f_out_valid [ports_by_index $block {f_out\[*}]]
+set coef [ports_by_index $block {coef\[*}]
+set half [expr {[llength $coef] / 2}]
+set north [concat \
+  [ports_by_index $block {scan_in\[*}] \
+  [lrange $coef 0 [expr {$half - 1}]] \
+  scan_en clk_en clk rst_n \
+  [lrange $coef $half end] \
+  [ports_by_index $block {scan_out\[*}]]
+
+# each edge's pins are spread evenly between its corners, in list order
+# from south to north or from west to east
+proc spread_pins {names edge layer} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set corner 2.0
+  if {$edge eq "top"} {
+    set length [expr {double([$die dx]) / $dbu - 2 * $corner}]
+  } else {
+    set length [expr {double([$die dy]) / $dbu - 2 * $corner}]
+  }
+  set step [expr {$length / [llength $names]}]
+  set position [expr {$corner + $step / 2}]
+  foreach name $names {
+    switch $edge {
+      left {set location [list 0 $position]}
+      right {set location [list [expr {double([$die xMax]) / $dbu}] $position]}
+      top {set location [list $position [expr {double([$die yMax]) / $dbu}]]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+
+set signal_ports [lsearch -all -inline -not -regexp \
+  [lmap bterm [$block getBTerms] {list [$bterm getName] [$bterm getSigType]}] {POWER|GROUND}]
+if {[llength [concat $west $east $north]] != [llength $signal_ports]} {
+  error "pins: [llength [concat $west $east $north]] of [llength $signal_ports] ports have an edge"
+}
+
+spread_pins $west left M4
+spread_pins $east right M4
+spread_pins $north top M5

@@ -1,0 +1,20 @@
+# floorplan
+set utilization 0.66
+set aspect_ratio 2.0
+set core_margin 1.08
+set macro_masters {}
+set macro_halo {2.0 2.0}
+set tap_distance 25
+
+# routing layers
+set min_route_layer M2
+set max_route_layer M6
+set min_clock_layer M4
+
+# placement
+set place_density 0.70
+
+# scan
+set scan_chains {{clk 0 11}}
+set scan_max_length 1000
+set scan_not_last {}

@@ -4,6 +4,8 @@ set level $::env(LEVEL)
 set build_dir build/$level
 set blocks $::env(BLOCKS)
 set corners $::env(CORNERS)
+set min_clock_layer M4
+set scan_not_last {}
 source flow/$level/settings.tcl
 set_thread_count $::env(THREADS)
 

@@ -89,18 +89,23 @@ build/%/4_cts.odb: build/%/4_cts.stamp | build/%/3_place.odb
 	  $(PNR) flow/common/cts.tcl 2>&1 | tee build/$*/4_cts.log
 
 build/%/5_grt.odb: build/%/5_grt.stamp | build/%/4_cts.odb
-	$(call layout_env,$*) CORNERS="SS FF" INPUT_DB=build/$*/4_cts.odb OUTPUT=build/$*/5_grt \
+	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=build/$*/4_cts.odb OUTPUT=build/$*/5_grt \
 	  $(PNR) flow/common/grt.tcl 2>&1 | tee build/$*/5_grt.log
+
+# Each corner's view is written in a session of its own, because with several
+# corners loaded every view takes the slow clock to output.
+abstract_env = $(call layout_env,$(1)) SDC_MODE=abstract INPUT_DB=build/$(1)/$($(ABSTRACT_SOURCE)_FILE).odb \
+  CLOCK_TREE_BUILT=$(if $(filter place,$(ABSTRACT_SOURCE)),0,1) \
+  PARASITICS=$(if $(filter place cts,$(ABSTRACT_SOURCE)),placement,global_routing)
 
 build/%/abstract/lbm_tile.lef: build/%/abstract.stamp | build/%/$$($$(ABSTRACT_SOURCE)_FILE).odb
 	mkdir -p build/$*/abstract
 	for corner in SS TT FF; do \
-	  $(call layout_env,$*) CORNERS=$$corner INPUT_DB=build/$*/$($(ABSTRACT_SOURCE)_FILE).odb \
-	    OUTPUT=build/$*/abstract/$*_$$corner VIEW=lib \
+	  $(call abstract_env,$*) CORNERS=$$corner VIEW=lib OUTPUT=build/$*/abstract/$*_$$corner OUTPUT_NAME=$*_$$corner \
 	    $(PNR) flow/common/abstract.tcl 2>&1 | tee build/$*/abstract_$$corner.log || exit 1; \
 	done
-	$(call layout_env,$*) CORNERS=SS INPUT_DB=build/$*/$($(ABSTRACT_SOURCE)_FILE).odb \
-	  OUTPUT=build/$*/abstract/$* VIEW=lef $(PNR) flow/common/abstract.tcl 2>&1 | tee build/$*/abstract_lef.log
+	$(call abstract_env,$*) CORNERS=SS VIEW=lef OUTPUT=build/$*/abstract/$* \
+	  $(PNR) flow/common/abstract.tcl 2>&1 | tee build/$*/abstract_lef.log
 
 # the latest stage of each level
 build/%/final.def: build/%/$$($$($$*_LAST)_FILE).stamp | build/%/$$($$($$*_LAST)_FILE).odb
@@ -111,6 +116,22 @@ build/%/final.def: build/%/$$($$($$*_LAST)_FILE).stamp | build/%/$$($$($$*_LAST)
 $(foreach level,$(LEVELS),$(foreach stage,synth,$(eval $(stage)-$(level): build/$(level)/1_synth.v)))
 $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(stage)-$(level): build/$(level)/$($(stage)_FILE).odb)))
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
+
+# checks of the placed design, at SS in the functional mode
+CHECK_STAGE ?= place
+check-flow-%: build/%/$$($$(CHECK_STAGE)_FILE).odb
+	$(call layout_env,$*) SDC_MODE=func CORNERS=SS INPUT_DB=$< \
+	  $(PNR) flow/common/check.tcl 2>&1 | tee build/$*/check_flow.log
+	$(PYTHON) scripts/check_flow.py build/$*/check_flow.log --level $*
+
+check-floorplan-%: build/%/$$($$(CHECK_STAGE)_FILE).odb
+	$(PYTHON) scripts/check_floorplan.py --level $* --floorplan build/$*/2_floorplan.def \
+	  --placed build/$*/$($(CHECK_STAGE)_FILE).def --chains build/$*/scan_chains.txt
+
+ci-flow: $(foreach level,$(LEVELS),check-flow-$(level) check-floorplan-$(level))
+
+early-%: build/%/final.def
+	signoff run signoff/$*.toml --early $<
 
 clean-%:
 	rm -rf build/$*

@@ -47,9 +47,19 @@ if {$mode ne "abstract"} {
 # is 408 ps outside the tile and 252 ps inside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {0.6 * $period}]
-set data_inputs [get_ports {f_in* f_in_valid clk_en rst_n coef* scan_en scan_in*}]
-set_input_delay {*}$outside -max $budget $data_inputs
+set data_budget [expr {0.6 * $period}]
+set data_inputs [get_ports {f_in* coef* scan_in*}]
+set_input_delay {*}$outside -max $data_budget $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -max $data_budget [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# clk_en, rst_n and scan_en reach the clock gate at the root of the tile's
+# tree, which is clocked about one tree latency (220 ps at SS) before the
+# registers whose mean arrival the budget counts from. The top gets 40% of
+# the period for them (272 ps at 680 ps), so that the gate's enable setup
+# keeps the same margin as the data inputs.
+set gate_budget [expr {0.4 * $period}]
+set gate_inputs [get_ports {clk_en rst_n scan_en}]
+set_input_delay {*}$outside -max $gate_budget $gate_inputs
+set_input_delay {*}$outside -min 0.0 $gate_inputs

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Write a stage's stamp: a hash of its inputs' contents.
-
-The stamp file is rewritten only when the hash changes, so make sees a new
-date on it exactly when an input's content has changed.
-"""
 import argparse
 import hashlib
 import sys

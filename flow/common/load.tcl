@@ -47,7 +47,15 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design $level
 }
 
+# after the tree the SDC counts port budgets from the tree's mean arrival
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 set ::env(SIGNOFF_MODE) flow
+if {[info exists ::env(SDC_MODE)]} {
+  set ::env(SIGNOFF_MODE) $::env(SDC_MODE)
+}
 read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

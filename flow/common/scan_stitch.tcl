@@ -84,6 +84,7 @@ foreach group $scan_chains {
   if {![dict exists $flops $clock]} {
     error "scan stitch: no flops on clock $clock"
   }
+  puts $report "plan $clock $first $count"
   set members [dict get $flops $clock]
   set total [llength $members]
 

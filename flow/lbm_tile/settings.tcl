@@ -18,3 +18,11 @@ set place_density 0.70
 set scan_chains {{clk 0 11}}
 set scan_max_length 1000
 set scan_not_last {}
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin 5.0
+
+# global route
+set route_adjustment 0.25

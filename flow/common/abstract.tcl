@@ -1,0 +1,9 @@
+source flow/common/load.tcl
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT).lef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -$::env(PARASITICS)
+  write_timing_model -library_name $::env(OUTPUT_NAME) $::env(OUTPUT).lib
+}

@@ -1,0 +1,68 @@
+source flow/common/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc verdict {name failures detail} {
+  puts "check: $name [expr {$failures ? "fail" : "pass"}] $detail"
+}
+
+# constraints
+check_setup -verbose
+
+# macros
+set die [$block getDieArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] ""]
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend illegal "[$inst getName] outside the die"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    lappend illegal "[$inst getName] off the grid"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getId] >= [$second getId]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend illegal "[$first getName] overlaps [$second getName]"
+    }
+  }
+}
+verdict macros [llength $illegal] "[llength $macros] macros [lrange $illegal 0 4]"
+
+# supplies
+set open {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply_pins [llength $open] "[llength $open] open [lrange $open 0 4]"
+foreach net {VDD VSS} {
+  set failed [catch {check_power_grid -net $net} result]
+  verdict grid_$net [expr {$failed || !$result}] $net
+}
+
+# placement
+set failed [catch {check_placement} result]
+verdict placement $failed $result
+
+# timing at SS in the functional mode
+estimate_parasitics -placement
+puts "figure: setup_slack [sta::worst_slack -max]"
+puts "figure: setup_tns [sta::total_negative_slack -max]"
+puts "figure: hold_slack [sta::worst_slack -min]"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end

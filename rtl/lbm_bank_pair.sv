@@ -1,0 +1,134 @@
+module lbm_bank_pair #(
+  parameter bit WRAP = 1'b0,
+  parameter int OFFSET_Y = 0,
+  parameter int OFFSET_Z = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         current,
+  input  logic         step_valid,
+  input  logic [7:0]   step_address,
+  input  logic         unload_valid,
+  input  logic         unload_low,
+  input  logic         unload_high,
+  input  logic [7:0]   unload_address,
+  input  logic         write_valid,
+  input  logic         write_low,
+  input  logic         write_high,
+  input  logic [7:0]   write_address,
+  input  logic         write_keep_low,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  localparam logic [3:0] STEP_Y = 4'(OFFSET_Y);
+  localparam logic [3:0] STEP_Z = 4'(OFFSET_Z);
+
+  logic         read_buffer;
+  logic         read_enable;
+  logic [7:0]   read_address;
+  logic         write_enable;
+  logic [7:0]   write_target;
+  logic         enable_a;
+  logic         enable_b;
+  logic         write_a;
+  logic         write_b;
+  logic [7:0]   address_a;
+  logic [7:0]   address_b;
+  logic [127:0] write_register;
+  logic [127:0] data_a;
+  logic [127:0] data_b;
+
+  // read request
+  // The second word of an unload beat at direction 18 lands in bank 0 at the
+  // next address, so only bank 0 of the write and read paths adds one.
+  assign read_enable = step_valid | (unload_valid & (unload_low | unload_high));
+
+  always_comb begin
+    if (step_valid)
+      read_address = {step_address[7:4] - STEP_Z, step_address[3:0] - STEP_Y};
+    else if (WRAP && unload_high && !unload_low)
+      read_address = unload_address + 8'd1;
+    else
+      read_address = unload_address;
+  end
+
+  // write request
+  assign write_enable = write_valid & (write_low | write_high);
+
+  always_comb begin
+    if (WRAP && write_high && !write_low)
+      write_target = write_address + 8'd1;
+    else
+      write_target = write_address;
+  end
+
+  // bank roles
+  // The current buffer is read and the other one written, so no bank ever
+  // sees a read and a write in one cycle.
+  always_ff @(posedge clk) begin
+    read_buffer <= current;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_a <= 1'b0;
+      enable_b <= 1'b0;
+    end else if (read_buffer) begin
+      enable_a <= write_enable;
+      enable_b <= read_enable;
+    end else begin
+      enable_a <= read_enable;
+      enable_b <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_buffer) begin
+      address_a <= write_target;
+      address_b <= read_address;
+    end else begin
+      address_a <= read_address;
+      address_b <= write_target;
+    end
+    write_a <= read_buffer;
+    write_b <= ~read_buffer;
+  end
+
+  // write register
+  always_ff @(posedge clk) begin
+    if (!write_keep_low)
+      write_register[63:0] <= write_data[63:0];
+    write_register[127:64] <= write_data[127:64];
+  end
+
+  lbm_sram u_bank_a (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable_a),
+    .write      (write_a),
+    .address    (address_a),
+    .write_data (write_register),
+    .read_data  (data_a)
+  );
+
+  lbm_sram u_bank_b (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (enable_b),
+    .write      (write_b),
+    .address    (address_b),
+    .write_data (write_register),
+    .read_data  (data_b)
+  );
+
+  // select register
+  always_ff @(posedge clk) begin
+    if (read_buffer)
+      read_data <= data_b;
+    else
+      read_data <= data_a;
+  end
+
+endmodule

@@ -1,0 +1,62 @@
+module lbm_feeder #(
+  parameter int N_TILES = 8
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic [18:0][127:0]        bank_data,
+  input  logic                      feed_valid,
+  input  logic                      feed_phase,
+  output logic [N_TILES-1:0][303:0] tile_input,
+  output logic [N_TILES-1:0]        tile_input_valid,
+  input  logic [N_TILES-1:0][303:0] tile_result,
+  input  logic                      run_active,
+  input  logic [255:0]              load_data,
+  input  logic [18:0]               load_position,
+  output logic [18:0][127:0]        write_data
+);
+
+  localparam int DIRECTION_X [19] = '{0, 1, -1, 0, 0, 0, 0, 1, -1, 1, -1, 1, -1, 1, -1, 0, 0, 0, 0};
+
+  // R1 transport registers
+  // Lane x of a word takes lane (x - c_dx) mod 8 of the bank word, which is
+  // wiring only. With four tiles, tile t takes lane t in the first cycle of
+  // an address and lane t + 4 in the second.
+  for (genvar tile = 0; tile < N_TILES; tile++) begin : g_tile
+    for (genvar direction = 0; direction < 19; direction++) begin : g_direction
+      localparam int FIRST = (tile - DIRECTION_X[direction] + 8) % 8;
+      localparam int SECOND = (tile + 4 - DIRECTION_X[direction] + 8) % 8;
+
+      always_ff @(posedge clk) begin
+        if (N_TILES == 4 && feed_phase)
+          tile_input[tile][16*direction +: 16] <= bank_data[direction][16*SECOND +: 16];
+        else
+          tile_input[tile][16*direction +: 16] <= bank_data[direction][16*FIRST +: 16];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        tile_input_valid[tile] <= 1'b0;
+      else
+        tile_input_valid[tile] <= feed_valid;
+    end
+  end
+
+  // W0 transport registers and load data select
+  // Lane x of every bank takes the result of tile x mod N_TILES. A load beat
+  // puts its first word on the bank of its position and the second word on
+  // the next bank.
+  for (genvar direction = 0; direction < 19; direction++) begin : g_write
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (run_active)
+          write_data[direction][16*lane +: 16] <= tile_result[lane % N_TILES][16*direction +: 16];
+        else if (load_position[direction])
+          write_data[direction][16*lane +: 16] <= load_data[16*lane +: 16];
+        else
+          write_data[direction][16*lane +: 16] <= load_data[128 + 16*lane +: 16];
+      end
+    end
+  end
+
+endmodule

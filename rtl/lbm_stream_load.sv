@@ -1,0 +1,121 @@
+module lbm_stream_load (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [255:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  input  logic         s_axis_tlast,
+  output logic         s_axis_tready,
+  input  logic         start_accept,
+  input  logic         run_active,
+  input  logic         run_landing,
+  input  logic         unload_active,
+  output logic         load_busy,
+  output logic         load_active,
+  output logic         load_error,
+  output logic         load_swap,
+  output logic         load_valid,
+  output logic [18:0]  load_position,
+  output logic [7:0]   load_address,
+  output logic [255:0] load_data
+);
+
+  logic         accept;
+  logic         final_accept;
+  logic         beat_final;
+  logic         filled;
+  logic         written;
+  logic [18:0]  position;
+  logic [7:0]   address;
+  logic [255:0] port_data;
+  logic         port_valid;
+  logic         port_last;
+  logic [255:0] stage_data;
+  logic         stage_valid;
+  logic [18:0]  stage_position;
+  logic [7:0]   stage_address;
+  logic         stage_final;
+  logic         load_final;
+  logic         final_w0;
+  logic         final_w1;
+
+  assign accept = s_axis_tvalid & s_axis_tready;
+
+  // beat position
+  // The position holds the direction (one-hot) and the address of the first
+  // word of the last beat taken. Each beat moves it on by two words, and it
+  // returns to its reset value, beat -1, after the last beat of a sub-block.
+  assign final_accept = accept & position[15] & (&address);
+  assign beat_final = position[17] & (&address);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= 19'd1 << 17;
+      address <= 8'hff;
+    end else if (accept) begin
+      position <= {position[16:0], position[18:17]};
+      address <= address + 8'(position[17] | position[18]);
+    end
+  end
+
+  // port registers
+  always_ff @(posedge clk) begin
+    port_data <= s_axis_tdata;
+    port_last <= s_axis_tlast;
+  end
+
+  // stages to the transport strip
+  always_ff @(posedge clk) begin
+    stage_data <= port_data;
+    stage_position <= position;
+    stage_address <= address;
+    load_data <= stage_data;
+    load_position <= stage_position;
+    load_address <= stage_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_final <= 1'b0;
+      load_valid <= 1'b0;
+      load_final <= 1'b0;
+      final_w0 <= 1'b0;
+      final_w1 <= 1'b0;
+    end else begin
+      port_valid <= accept;
+      stage_valid <= port_valid;
+      stage_final <= port_valid & beat_final;
+      load_valid <= stage_valid;
+      load_final <= stage_final;
+      final_w0 <= load_final;
+      final_w1 <= final_w0;
+    end
+  end
+
+  // buffer swap
+  // The loaded buffer becomes current at the edge that writes its last beat,
+  // or after an unload in progress has ended.
+  assign load_swap = (final_w1 | written) & ~unload_active;
+  assign load_busy = load_active | accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_active <= 1'b0;
+      filled <= 1'b0;
+      written <= 1'b0;
+      load_error <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      load_active <= (load_active | accept) & ~load_swap;
+      filled <= (filled & ~load_swap) | final_accept;
+      written <= (final_w1 | written) & unload_active;
+      if (start_accept)
+        load_error <= 1'b0;
+      else if (port_valid && port_last != beat_final)
+        load_error <= 1'b1;
+      s_axis_tready <= ~start_accept & ~(run_active & ~run_landing) & ~final_accept & ~(filled & ~load_swap);
+    end
+  end
+
+endmodule

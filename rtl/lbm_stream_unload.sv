@@ -1,0 +1,154 @@
+module lbm_stream_unload #(
+  parameter int DEPTH = 9
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               unload_start,
+  output logic               unload_active,
+  output logic               unload_done,
+  output logic               issue_valid,
+  output logic [18:0]        issue_position,
+  output logic [7:0]         issue_address,
+  input  logic [18:0][127:0] bank_data,
+  output logic [255:0]       m_axis_tdata,
+  output logic               m_axis_tvalid,
+  output logic               m_axis_tlast,
+  input  logic               m_axis_tready
+);
+
+  localparam int CREDIT_BITS = $clog2(DEPTH + 1);
+
+  logic                   issuing;
+  logic                   issue;
+  logic                   issue_final;
+  logic                   last_a;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   credit_return;
+  logic                   valid_s;
+  logic                   valid_r0;
+  logic                   valid_r1;
+  logic                   last_s;
+  logic                   last_r0;
+  logic                   last_r1;
+  logic [18:0]            position_s;
+  logic [18:0]            position_r0;
+  logic [18:0]            position_r1;
+  logic [127:0]           gather_low;
+  logic [127:0]           gather_high;
+  logic [256:0]           gather;
+  logic                   gather_valid;
+  logic [256:0]           stage;
+  logic                   stage_valid;
+  logic [256:0]           port;
+  logic                   port_valid;
+  logic                   head_last;
+
+  // read issue on credit
+  // A read spends one credit, and a beat taken at the port returns it one
+  // cycle later. The credits never exceed the FIFO entries, so a beat never
+  // finds the FIFO full.
+  assign issue = issuing & ((credits != '0) | credit_return);
+  assign issue_final = issue_position[15] & (&issue_address);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_position <= 19'd1 << 17;
+      issue_address <= 8'hff;
+    end else if (issue) begin
+      issue_position <= {issue_position[16:0], issue_position[18:17]};
+      issue_address <= issue_address + 8'(issue_position[17] | issue_position[18]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      issue_valid <= 1'b0;
+      last_a <= 1'b0;
+      credits <= CREDIT_BITS'(DEPTH);
+      credit_return <= 1'b0;
+      unload_active <= 1'b0;
+    end else begin
+      issuing <= unload_start | (issuing & ~(issue & issue_final));
+      issue_valid <= issue;
+      last_a <= issue & issue_final;
+      credits <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(issue);
+      credit_return <= m_axis_tvalid & m_axis_tready;
+      unload_active <= unload_start | (unload_active & ~unload_done);
+    end
+  end
+
+  // word tags to the select registers
+  always_ff @(posedge clk) begin
+    position_s <= issue_position;
+    position_r0 <= position_s;
+    position_r1 <= position_r0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_s <= 1'b0;
+      valid_r0 <= 1'b0;
+      valid_r1 <= 1'b0;
+      last_s <= 1'b0;
+      last_r0 <= 1'b0;
+      last_r1 <= 1'b0;
+    end else begin
+      valid_s <= issue_valid;
+      valid_r0 <= valid_s;
+      valid_r1 <= valid_r0;
+      last_s <= last_a;
+      last_r0 <= last_s;
+      last_r1 <= last_r0;
+    end
+  end
+
+  // gather
+  // Every select register is masked by its tag, and only the two banks of
+  // the beat pass.
+  always_comb begin
+    gather_low = '0;
+    gather_high = '0;
+    for (int direction = 0; direction < 19; direction++) begin
+      gather_low = gather_low | (bank_data[direction] & {128{position_r1[direction]}});
+      gather_high = gather_high | (bank_data[direction] & {128{position_r1[(direction + 18) % 19]}});
+    end
+  end
+
+  // stages to the port strip
+  always_ff @(posedge clk) begin
+    gather <= {last_r1, gather_high, gather_low};
+    stage <= gather;
+    port <= stage;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gather_valid <= 1'b0;
+      stage_valid <= 1'b0;
+      port_valid <= 1'b0;
+    end else begin
+      gather_valid <= valid_r1;
+      stage_valid <= gather_valid;
+      port_valid <= stage_valid;
+    end
+  end
+
+  // output FIFO
+  lbm_fifo #(
+    .WIDTH (257),
+    .DEPTH (DEPTH)
+  ) u_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (port_valid),
+    .in_data   (port),
+    .out_valid (m_axis_tvalid),
+    .out_data  ({head_last, m_axis_tdata}),
+    .out_ready (m_axis_tready)
+  );
+
+  assign m_axis_tlast = head_last & m_axis_tvalid;
+  assign unload_done = m_axis_tvalid & m_axis_tready & head_last;
+
+endmodule

@@ -1,0 +1,178 @@
+module lbm_timestep_controller #(
+  parameter int N_TILES = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               take,
+  input  logic [15:0]        held_timesteps,
+  input  logic [239:0]       held_coefficients,
+  input  logic               run_start,
+  input  logic               load_swap,
+  input  logic               load_valid,
+  input  logic [18:0]        load_position,
+  input  logic [7:0]         load_address,
+  input  logic               result_valid,
+  output logic               steps_zero,
+  output logic [15:0]        completed,
+  output logic               run_active,
+  output logic               run_landing,
+  output logic               current,
+  output logic [239:0]       coefficients,
+  output logic               step_valid,
+  output logic [7:0]         step_address,
+  output logic               feed_valid,
+  output logic               feed_phase,
+  output logic [N_TILES-1:0] clock_enable,
+  output logic               write_valid,
+  output logic [18:0]        write_position,
+  output logic [7:0]         write_address,
+  output logic               write_keep_low
+);
+
+  localparam int RESULT_BITS = $clog2(2048 / N_TILES);
+
+  logic                   launch;
+  logic                   step_phase;
+  logic                   step_last;
+  logic                   valid_s;
+  logic                   valid_r0;
+  logic                   phase_s;
+  logic                   phase_r0;
+  logic [RESULT_BITS-1:0] result_count;
+  logic                   result_write;
+  logic                   last_result;
+  logic                   drained;
+  logic                   finishing;
+  logic [15:0]            steps_left;
+
+  // command capture
+  always_ff @(posedge clk) begin
+    if (take) begin
+      coefficients <= held_coefficients;
+      steps_left <= held_timesteps;
+    end else if (last_result) begin
+      steps_left <= steps_left - 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take)
+      completed <= 16'd0;
+    else if (last_result)
+      completed <= completed + 16'd1;
+  end
+
+  assign steps_zero = steps_left == 16'd0;
+
+  // address counter
+  // With four tiles every address is read in two cycles, and the select
+  // register takes the same word twice.
+  if (N_TILES == 4) begin : g_two_cycles
+    assign step_last = step_phase & (&step_address);
+
+    always_ff @(posedge clk) begin
+      if (launch)
+        step_phase <= 1'b0;
+      else
+        step_phase <= ~step_phase;
+    end
+  end else begin : g_one_cycle
+    assign step_last = &step_address;
+    assign step_phase = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch)
+      step_address <= 8'd0;
+    else if (step_valid && (N_TILES == 8 || step_phase))
+      step_address <= step_address + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      valid_s <= 1'b0;
+      valid_r0 <= 1'b0;
+      feed_valid <= 1'b0;
+    end else begin
+      step_valid <= launch | (step_valid & ~step_last);
+      valid_s <= step_valid;
+      valid_r0 <= valid_s;
+      feed_valid <= valid_r0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_s <= step_phase;
+    phase_r0 <= phase_s;
+    feed_phase <= phase_r0;
+  end
+
+  // tile clock enables
+  // Each gate opens in the cycle before the first site reaches its tile and
+  // closes once the last result has been taken into W0.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clock_enable <= '0;
+    else
+      clock_enable <= {N_TILES{valid_r0}} | (clock_enable & ~{N_TILES{drained}});
+  end
+
+  // result count and drain
+  // Tile 0 stands for every tile, since all take the same sites in the same
+  // cycles. The count of its results gives the write address and marks the
+  // last result of a timestep, whatever the tile latency.
+  assign last_result = result_valid & (&result_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_count <= '0;
+      launch <= 1'b0;
+      drained <= 1'b0;
+      finishing <= 1'b0;
+      run_landing <= 1'b0;
+      run_active <= 1'b0;
+      current <= 1'b0;
+    end else begin
+      result_count <= result_count + RESULT_BITS'(result_valid);
+      launch <= run_start | (last_result & (steps_left != 16'd1));
+      drained <= last_result;
+      finishing <= last_result & (steps_left == 16'd1);
+      run_landing <= finishing;
+      run_active <= run_start | (run_active & ~run_landing);
+      current <= current ^ (last_result | load_swap);
+    end
+  end
+
+  // W0 write control
+  // A run writes every bank at the result's address. With four tiles the
+  // first result of an address fills lanes 0 to 3 of the write registers and
+  // the second fills lanes 4 to 7 and writes the word.
+  if (N_TILES == 4) begin : g_pairs
+    assign result_write = result_count[0];
+  end else begin : g_single
+    assign result_write = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else if (run_active)
+      write_valid <= result_valid & result_write;
+    else
+      write_valid <= load_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_active) begin
+      write_position <= '1;
+      write_address <= result_count[RESULT_BITS-1 -: 8];
+      write_keep_low <= N_TILES == 4 && result_count[0];
+    end else begin
+      write_position <= load_position;
+      write_address <= load_address;
+      write_keep_low <= 1'b0;
+    end
+  end
+
+endmodule

@@ -66,15 +66,17 @@ of every bank of the write buffer at the home address. The modulo in the
 address gives the periodic wrap in y and z, and the rotation gives it in x.
 
 A timestep reads the current buffer at all 256 home addresses, one a cycle,
-and writes the other buffer. When its last write has landed, the written
-buffer becomes current (the swap). A run of an odd number of timesteps
+and writes the other buffer. At its end the written buffer becomes current
+(the swap). A run of an odd number of timesteps
 therefore changes the current buffer, and an even number leaves it as it was.
 
 The first reads of a timestep need words written in the last cycles of the
 one before. For example, home address 0 reads direction 15 (0, 1, 1) at
 address 255, which is the last address written. The controller therefore
-starts the next timestep only after the previous one has drained, with no
-forwarding or hazard check.
+lets the previous timestep drain and times the next one so that its first
+read is sampled in the cycle after the last write, with no forwarding or
+hazard check. It counts the results of tile 0, which stand for every tile,
+so the timing holds for any tile latency.
 
 Top pipeline
 ------------
@@ -106,18 +108,20 @@ pair to the transport strip. A farther floorplan can add one transport stage eac
 way.
 
 The last write of a timestep is made ``L + 7`` cycles after the cycle A of
-its address, where ``L`` is the tile latency. A timestep therefore
-takes about ``256 + L + 7`` cycles, 277 with ``L`` at 14. The target is a fill
-of at most 28 cycles beyond ``2048 / N_TILES``, that is, at most 284 cycles a
-timestep with eight tiles and at most 540 with four. At ``L`` of 14 this
-leaves seven cycles for the controller's own overhead and for added transport
-stages. The top testbench measures the timestep length in a sustained run.
+its address, where ``L`` is the tile latency. The cycle A of the next
+timestep's first address can coincide with that write, because its read is
+sampled one cycle later. A timestep therefore takes ``262 + L`` cycles, 276
+with ``L`` at 14. The target is a fill of at most 28 cycles beyond
+``2048 / N_TILES``, that is, at most 284 cycles a timestep with eight tiles
+and at most 540 with four. At ``L`` of 14 this leaves eight cycles for added
+transport stages. The top testbench measures the timestep length in a
+sustained run.
 
 With ``N_TILES`` at 4, tile ``t`` takes lane ``t`` in the first cycle of each
 address and lane ``t + 4`` in the second. The read address advances every
 second cycle, the select register holds its word for two cycles, and the
 write register assembles the word over two cycles and writes it once. A
-timestep takes about ``512 + L + 8`` cycles.
+timestep takes ``518 + L`` cycles.
 
 Tile pipeline
 -------------
@@ -172,16 +176,19 @@ strip, which drives ``m_axis``. The issuer holds one credit for each free
 FIFO entry, spends one on each read, and gets it back when a beat is taken at
 the port. The FIFO must be at least as deep as the round trip, which is the
 number of cycles from a read's cycle A to its FIFO write plus the number from
-a handshake at the port to the returned credit at the issuer. With A, S, R0,
-R1, two register stages to the port strip and the FIFO write, and three stages
-for the credit, the round trip is about 10 cycles. A FIFO of that depth keeps
-one beat a cycle and loses no beat when ``m_axis_tready`` falls.
+a handshake at the port to the returned credit at the issuer. The read takes
+A, S, R0, R1, two register stages to the port strip and the FIFO write, and
+the credit takes the beat at the port and the credit register, so the round
+trip is nine cycles. The FIFO holds nine beats, its output register included.
+It keeps one beat a cycle and loses no beat when ``m_axis_tready`` falls.
 
 Load and unload can run together, because they use different buffers and so
-never meet on a bank. The loaded buffer becomes current in the cycle after
-its last beat is written, unless an unload has been accepted by then. In that
-case it becomes current when the unload ends, so that the unload sends one
-sub-block throughout.
+never meet on a bank. The loaded buffer becomes current at the edge that
+writes its last beat. If an unload is in progress at that edge, the loaded
+buffer becomes current when the unload ends instead, so that the unload sends
+one sub-block throughout. An unload counts as in progress from the second
+cycle after the core takes its request, so an unload taken just before the
+last write sends the loaded sub-block.
 
 Commands
 --------
@@ -209,7 +216,8 @@ TIMESTEPS and the coefficients are refused while ``busy`` is set. The count
 and the refused flag stay stable from phase 2 until the core accepts the next
 command, which cannot happen before phase 4. The acknowledge is raised only
 when the command has completed or been refused, so ``done`` and ``COMPLETED``
-change together. A count of 0 completes in the cycle after it is accepted.
+change together. The core decides in the cycle after it takes a request, and
+a count of 0 completes then.
 
 Most refusals are decided in the register file with ``pslverr``. The register
 file sees the core's load and unload state through synchronizers that lag,

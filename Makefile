@@ -9,6 +9,7 @@ ABSTRACT_SOURCE ?= place
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 LEVELS := lbm_tile lbm_top
 STAGES := synth floorplan place cts grt
@@ -92,11 +93,14 @@ build/%/5_grt.odb: build/%/5_grt.stamp | build/%/4_cts.odb
 	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=build/$*/4_cts.odb OUTPUT=build/$*/5_grt \
 	  $(PNR) flow/common/grt.tcl 2>&1 | tee build/$*/5_grt.log
 
+# how a saved stage is timed again: its clock tree and its wires
+timing_env = CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(1)),0,1) \
+  PARASITICS=$(if $(filter floorplan place cts,$(1)),placement,global_routing)
+
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view takes the slow clock to output.
 abstract_env = $(call layout_env,$(1)) SDC_MODE=abstract INPUT_DB=build/$(1)/$($(ABSTRACT_SOURCE)_FILE).odb \
-  CLOCK_TREE_BUILT=$(if $(filter place,$(ABSTRACT_SOURCE)),0,1) \
-  PARASITICS=$(if $(filter place cts,$(ABSTRACT_SOURCE)),placement,global_routing)
+  $(call timing_env,$(ABSTRACT_SOURCE))
 
 build/%/abstract/lbm_tile.lef: build/%/abstract.stamp | build/%/$$($$(ABSTRACT_SOURCE)_FILE).odb
 	mkdir -p build/$*/abstract
@@ -117,11 +121,14 @@ $(foreach level,$(LEVELS),$(foreach stage,synth,$(eval $(stage)-$(level): build/
 $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(stage)-$(level): build/$(level)/$($(stage)_FILE).odb)))
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
 
-# checks of the placed design, at SS in the functional mode
+# Checks of the placed design, at SS in the functional mode. OpenROAD times
+# the DEF as sign-off does, because the router's own timer reads some
+# conditional arcs of the full adders differently once case analysis is set.
 CHECK_STAGE ?= place
 check-flow-%: build/%/$$($$(CHECK_STAGE)_FILE).odb
-	$(call layout_env,$*) SDC_MODE=func CORNERS=SS INPUT_DB=$< \
-	  $(PNR) flow/common/check.tcl 2>&1 | tee build/$*/check_flow.log
+	$(call layout_env,$*) $(call timing_env,$(CHECK_STAGE)) SDC_MODE=func CORNERS=SS \
+	  INPUT_DEF=build/$*/$($(CHECK_STAGE)_FILE).def \
+	  $(OPENROAD) flow/common/check.tcl 2>&1 | tee build/$*/check_flow.log
 	$(PYTHON) scripts/check_flow.py build/$*/check_flow.log --level $*
 
 check-floorplan-%: build/%/$$($$(CHECK_STAGE)_FILE).odb

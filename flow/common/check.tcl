@@ -60,6 +60,7 @@ set failed [catch {check_placement} result]
 verdict placement $failed $result
 
 # timing at SS in the functional mode
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 puts "figure: setup_slack [sta::worst_slack -max]"
 puts "figure: setup_tns [sta::total_negative_slack -max]"

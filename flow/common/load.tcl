@@ -39,7 +39,10 @@ foreach corner $corners {
   }
 }
 
-if {[info exists ::env(INPUT_DB)]} {
+if {[info exists ::env(INPUT_DEF)]} {
+  read_def $::env(INPUT_DEF)
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+} elseif {[info exists ::env(INPUT_DB)]} {
   read_db $::env(INPUT_DB)
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 } else {

@@ -140,5 +140,11 @@ ci-flow: $(foreach level,$(LEVELS),check-flow-$(level) check-floorplan-$(level))
 early-%: build/%/final.def
 	signoff run signoff/$*.toml --early $<
 
+# a picture of the latest layout
+picture-%: build/%/final.def
+	LEVEL=$* INPUT_DEF=$< OUTPUT=$(CURDIR)/build/$*/$*.png RESOLUTION=$(if $(filter lbm_tile,$*),0.1,0.5) \
+	  MACRO_LEFS="$(foreach macro,$($*_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) $(call block_views,$*)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl
+
 clean-%:
 	rm -rf build/$*

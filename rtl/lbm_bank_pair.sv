@@ -13,10 +13,12 @@ module lbm_bank_pair #(
   input  logic         unload_low,
   input  logic         unload_high,
   input  logic [7:0]   unload_address,
+  input  logic [7:0]   unload_next_address,
   input  logic         write_valid,
   input  logic         write_low,
   input  logic         write_high,
   input  logic [7:0]   write_address,
+  input  logic [7:0]   write_next_address,
   input  logic         write_keep_low,
   input  logic [127:0] write_data,
   output logic [127:0] read_data
@@ -26,6 +28,7 @@ module lbm_bank_pair #(
   localparam logic [3:0] STEP_Z = 4'(OFFSET_Z);
 
   logic         read_buffer;
+  logic         select_buffer;
   logic         read_enable;
   logic [7:0]   read_address;
   logic         write_enable;
@@ -41,15 +44,15 @@ module lbm_bank_pair #(
   logic [127:0] data_b;
 
   // read request
-  // The second word of an unload beat at direction 18 lands in bank 0 at the
-  // next address, so only bank 0 of the write and read paths adds one.
+  // The second word of a beat whose first word is direction 18 belongs to
+  // bank 0 at the next address, so bank 0 alone takes the next address.
   assign read_enable = step_valid | (unload_valid & (unload_low | unload_high));
 
   always_comb begin
     if (step_valid)
       read_address = {step_address[7:4] - STEP_Z, step_address[3:0] - STEP_Y};
     else if (WRAP && unload_high && !unload_low)
-      read_address = unload_address + 8'd1;
+      read_address = unload_next_address;
     else
       read_address = unload_address;
   end
@@ -59,7 +62,7 @@ module lbm_bank_pair #(
 
   always_comb begin
     if (WRAP && write_high && !write_low)
-      write_target = write_address + 8'd1;
+      write_target = write_next_address;
     else
       write_target = write_address;
   end
@@ -69,6 +72,7 @@ module lbm_bank_pair #(
   // sees a read and a write in one cycle.
   always_ff @(posedge clk) begin
     read_buffer <= current;
+    select_buffer <= current;
   end
 
   always_ff @(posedge clk) begin
@@ -125,7 +129,7 @@ module lbm_bank_pair #(
 
   // select register
   always_ff @(posedge clk) begin
-    if (read_buffer)
+    if (select_buffer)
       read_data <= data_b;
     else
       read_data <= data_a;

@@ -45,11 +45,19 @@ module lbm_feeder #(
   // W0 transport registers and load data select
   // Lane x of every bank takes the result of tile x mod N_TILES. A load beat
   // puts its first word on the bank of its position and the second word on
-  // the next bank.
+  // the next bank. Each bank takes its own copy of the run mode one cycle
+  // late, which is safe because results and load beats reach W0 at least
+  // three cycles after the mode changes.
   for (genvar direction = 0; direction < 19; direction++) begin : g_write
+    logic run_mode;
+
+    always_ff @(posedge clk) begin
+      run_mode <= run_active;
+    end
+
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
       always_ff @(posedge clk) begin
-        if (run_active)
+        if (run_mode)
           write_data[direction][16*lane +: 16] <= tile_result[lane % N_TILES][16*direction +: 16];
         else if (load_position[direction])
           write_data[direction][16*lane +: 16] <= load_data[16*lane +: 16];

@@ -21,25 +21,33 @@ module lbm_fifo #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   stored;
   logic                    head_free;
-  logic                    from_storage;
-  logic                    bypass;
-  logic                    store;
+  logic                    head_take;
+  logic [WIDTH-1:0]        head_next;
 
   assign head_free = ~out_valid | out_ready;
-  assign from_storage = head_free & (stored != '0);
-  assign bypass = head_free & (stored == '0) & in_valid;
-  assign store = in_valid & ~bypass;
+  assign head_take = head_free & ((stored != '0) | in_valid);
 
+  // storage
+  // Every beat is written at the write pointer. A beat that passes straight
+  // to an empty head is skipped by the read pointer in the same cycle, so
+  // out_ready, which arrives late from the port, never reaches the storage
+  // enables.
   always_ff @(posedge clk) begin
-    if (from_storage)
-      out_data <= storage[read_pointer];
-    else if (head_free)
-      out_data <= in_data;
+    if (in_valid)
+      storage[write_pointer] <= in_data;
+  end
+
+  // head
+  always_comb begin
+    if (stored != '0)
+      head_next = storage[read_pointer];
+    else
+      head_next = in_data;
   end
 
   always_ff @(posedge clk) begin
-    if (store)
-      storage[write_pointer] <= in_data;
+    if (head_free)
+      out_data <= head_next;
   end
 
   always_ff @(posedge clk) begin
@@ -49,12 +57,12 @@ module lbm_fifo #(
       read_pointer <= '0;
       stored <= '0;
     end else begin
-      out_valid <= ~head_free | from_storage | in_valid;
-      if (store)
+      out_valid <= ~head_free | head_take;
+      if (in_valid)
         write_pointer <= (write_pointer == POINTER_BITS'(STORE - 1)) ? '0 : write_pointer + 1'b1;
-      if (from_storage)
+      if (head_take)
         read_pointer <= (read_pointer == POINTER_BITS'(STORE - 1)) ? '0 : read_pointer + 1'b1;
-      stored <= stored + (POINTER_BITS + 1)'(store) - (POINTER_BITS + 1)'(from_storage);
+      stored <= stored + (POINTER_BITS + 1)'(in_valid) - (POINTER_BITS + 1)'(head_take);
     end
   end
 

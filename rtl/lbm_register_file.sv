@@ -123,8 +123,10 @@ module lbm_register_file #(
       apb_prdata[15:0] = timesteps;
     if (is_completed)
       apb_prdata[15:0] = completed;
-    if (is_coefficient)
-      apb_prdata[15:0] = coefficients[16*slot +: 16];
+    for (int index = 0; index < 15; index++) begin
+      if (is_coefficient && slot == 4'(index))
+        apb_prdata[15:0] = coefficients[16*index +: 16];
+    end
   end
 
   // ready

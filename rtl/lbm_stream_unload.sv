@@ -9,6 +9,7 @@ module lbm_stream_unload #(
   output logic               issue_valid,
   output logic [18:0]        issue_position,
   output logic [7:0]         issue_address,
+  output logic [7:0]         issue_next_address,
   input  logic [18:0][127:0] bank_data,
   output logic [255:0]       m_axis_tdata,
   output logic               m_axis_tvalid,
@@ -46,7 +47,8 @@ module lbm_stream_unload #(
   // read issue on credit
   // A read spends one credit, and a beat taken at the port returns it one
   // cycle later. The credits never exceed the FIFO entries, so a beat never
-  // finds the FIFO full.
+  // finds the FIFO full. The next address is kept beside the address for the
+  // second word of a beat that wraps from direction 18 to bank 0.
   assign issue = issuing & ((credits != '0) | credit_return);
   assign issue_final = issue_position[15] & (&issue_address);
 
@@ -54,9 +56,11 @@ module lbm_stream_unload #(
     if (!rst_n) begin
       issue_position <= 19'd1 << 17;
       issue_address <= 8'hff;
+      issue_next_address <= 8'h00;
     end else if (issue) begin
       issue_position <= {issue_position[16:0], issue_position[18:17]};
       issue_address <= issue_address + 8'(issue_position[17] | issue_position[18]);
+      issue_next_address <= issue_next_address + 8'(issue_position[17] | issue_position[18]);
     end
   end
 

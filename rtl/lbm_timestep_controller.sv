@@ -26,11 +26,13 @@ module lbm_timestep_controller #(
   output logic               write_valid,
   output logic [18:0]        write_position,
   output logic [7:0]         write_address,
+  output logic [7:0]         write_next_address,
   output logic               write_keep_low
 );
 
   localparam int RESULT_BITS = $clog2(2048 / N_TILES);
 
+  logic                   coefficient_take;
   logic                   launch;
   logic                   step_phase;
   logic                   step_last;
@@ -46,11 +48,18 @@ module lbm_timestep_controller #(
   logic [15:0]            steps_left;
 
   // command capture
+  // The coefficients are taken one cycle after the count, from a register,
+  // because they fan out wide. The request and its held data are still high.
+  always_ff @(posedge clk) begin
+    coefficient_take <= take;
+    if (coefficient_take)
+      coefficients <= held_coefficients;
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
-      coefficients <= held_coefficients;
       steps_left <= held_timesteps;
-    end else if (last_result) begin
+    end else if (drained) begin
       steps_left <= steps_left - 16'd1;
     end
   end
@@ -58,7 +67,7 @@ module lbm_timestep_controller #(
   always_ff @(posedge clk) begin
     if (take)
       completed <= 16'd0;
-    else if (last_result)
+    else if (drained)
       completed <= completed + 16'd1;
   end
 
@@ -173,6 +182,7 @@ module lbm_timestep_controller #(
       write_address <= load_address;
       write_keep_low <= 1'b0;
     end
+    write_next_address <= load_address + 8'd1;
   end
 
 endmodule

@@ -61,6 +61,7 @@ module lbm_top #(
   logic                      write_valid;
   logic [18:0]               write_position;
   logic [7:0]                write_address;
+  logic [7:0]                write_next_address;
   logic                      write_keep_low;
   logic                      load_busy;
   logic                      load_active;
@@ -75,6 +76,7 @@ module lbm_top #(
   logic                      issue_valid;
   logic [18:0]               issue_position;
   logic [7:0]                issue_address;
+  logic [7:0]                issue_next_address;
   logic [18:0][127:0]        bank_data;
   logic [18:0][127:0]        write_data;
   logic [N_TILES-1:0][303:0] tile_input;
@@ -149,32 +151,33 @@ module lbm_top #(
   lbm_timestep_controller #(
     .N_TILES (N_TILES)
   ) u_controller (
-    .clk               (clk),
-    .rst_n             (core_reset_n),
-    .take              (take),
-    .held_timesteps    (held_timesteps),
-    .held_coefficients (held_coefficients),
-    .run_start         (start_accept),
-    .load_swap         (load_swap),
-    .load_valid        (load_valid),
-    .load_position     (load_position),
-    .load_address      (load_address),
-    .result_valid      (tile_result_valid[0]),
-    .steps_zero        (steps_zero),
-    .completed         (completed),
-    .run_active        (run_active),
-    .run_landing       (run_landing),
-    .current           (current),
-    .coefficients      (coefficients),
-    .step_valid        (step_valid),
-    .step_address      (step_address),
-    .feed_valid        (feed_valid),
-    .feed_phase        (feed_phase),
-    .clock_enable      (clock_enable),
-    .write_valid       (write_valid),
-    .write_position    (write_position),
-    .write_address     (write_address),
-    .write_keep_low    (write_keep_low)
+    .clk                (clk),
+    .rst_n              (core_reset_n),
+    .take               (take),
+    .held_timesteps     (held_timesteps),
+    .held_coefficients  (held_coefficients),
+    .run_start          (start_accept),
+    .load_swap          (load_swap),
+    .load_valid         (load_valid),
+    .load_position      (load_position),
+    .load_address       (load_address),
+    .result_valid       (tile_result_valid[0]),
+    .steps_zero         (steps_zero),
+    .completed          (completed),
+    .run_active         (run_active),
+    .run_landing        (run_landing),
+    .current            (current),
+    .coefficients       (coefficients),
+    .step_valid         (step_valid),
+    .step_address       (step_address),
+    .feed_valid         (feed_valid),
+    .feed_phase         (feed_phase),
+    .clock_enable       (clock_enable),
+    .write_valid        (write_valid),
+    .write_position     (write_position),
+    .write_address      (write_address),
+    .write_next_address (write_next_address),
+    .write_keep_low     (write_keep_low)
   );
 
   // stream load
@@ -203,19 +206,20 @@ module lbm_top #(
   lbm_stream_unload #(
     .DEPTH (UNLOAD_DEPTH)
   ) u_stream_unload (
-    .clk            (clk),
-    .rst_n          (core_reset_n),
-    .unload_start   (unload_start),
-    .unload_active  (unload_active),
-    .unload_done    (unload_done),
-    .issue_valid    (issue_valid),
-    .issue_position (issue_position),
-    .issue_address  (issue_address),
-    .bank_data      (bank_data),
-    .m_axis_tdata   (m_axis_tdata),
-    .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tready  (m_axis_tready)
+    .clk                (clk),
+    .rst_n              (core_reset_n),
+    .unload_start       (unload_start),
+    .unload_active      (unload_active),
+    .unload_done        (unload_done),
+    .issue_valid        (issue_valid),
+    .issue_position     (issue_position),
+    .issue_address      (issue_address),
+    .issue_next_address (issue_next_address),
+    .bank_data          (bank_data),
+    .m_axis_tdata       (m_axis_tdata),
+    .m_axis_tvalid      (m_axis_tvalid),
+    .m_axis_tlast       (m_axis_tlast),
+    .m_axis_tready      (m_axis_tready)
   );
 
   // bank pairs
@@ -227,23 +231,25 @@ module lbm_top #(
       .OFFSET_Y (DIRECTION_Y[direction]),
       .OFFSET_Z (DIRECTION_Z[direction])
     ) u_pair (
-      .clk            (clk),
-      .rst_n          (core_reset_n),
-      .scan_en        (scan_en),
-      .current        (current),
-      .step_valid     (step_valid),
-      .step_address   (step_address),
-      .unload_valid   (issue_valid),
-      .unload_low     (issue_position[direction]),
-      .unload_high    (issue_position[PREVIOUS]),
-      .unload_address (issue_address),
-      .write_valid    (write_valid),
-      .write_low      (write_position[direction]),
-      .write_high     (write_position[PREVIOUS]),
-      .write_address  (write_address),
-      .write_keep_low (write_keep_low),
-      .write_data     (write_data[direction]),
-      .read_data      (bank_data[direction])
+      .clk                 (clk),
+      .rst_n               (core_reset_n),
+      .scan_en             (scan_en),
+      .current             (current),
+      .step_valid          (step_valid),
+      .step_address        (step_address),
+      .unload_valid        (issue_valid),
+      .unload_low          (issue_position[direction]),
+      .unload_high         (issue_position[PREVIOUS]),
+      .unload_address      (issue_address),
+      .unload_next_address (issue_next_address),
+      .write_valid         (write_valid),
+      .write_low           (write_position[direction]),
+      .write_high          (write_position[PREVIOUS]),
+      .write_address       (write_address),
+      .write_next_address  (write_next_address),
+      .write_keep_low      (write_keep_low),
+      .write_data          (write_data[direction]),
+      .read_data           (bank_data[direction])
     );
   end
 

@@ -148,3 +148,5 @@ picture-%: build/%/final.def
 
 clean-%:
 	rm -rf build/$*
+
+include ci.mk

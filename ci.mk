@@ -1,0 +1,27 @@
+# continuous integration: each step is a target of its own, run in order by
+# scripts/ci.sh, which goes on after a failure and prints the totals
+CI_STEPS ?= ci-lock ci-model ci-docs ci-bench-lbm_tile ci-bench-lbm_top ci-flow ci-early-lbm_tile ci-early-lbm_top
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+ci-lock:
+	signoff lock
+
+ci-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_vectors.py --check
+
+ci-docs:
+	mkdir -p build/doc
+	for document in doc/*.rst README.rst; do \
+	  $(PYTHON) -m docutils --halt=warning $$document build/doc/$$(basename $$document .rst).html || exit 1; \
+	done
+
+ci-bench-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/$*.bench
+
+ci-early-%: build/%/final.def
+	signoff run signoff/$*.toml --early $< -j $(THREADS)

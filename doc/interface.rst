@@ -94,12 +94,14 @@ Runs
 A start command runs ``TIMESTEPS`` timesteps with the coefficients in
 ``COEF0`` to ``COEF14``, which the core captures when it accepts the start.
 Each timestep reads the current buffer and writes the other, and then the
-other becomes current. A count of 0 completes at once without a swap. During a
-run both stream ports hold ``tready`` and ``tvalid`` low; ``s_axis_tready`` is
-low from the cycle after the core accepts the start until the last write of the
-last timestep has landed. The core refuses a start that arrives while a load is
+other becomes current. A count of 0 completes at once without a swap, and
+``s_axis_tready`` does not fall. During a run both stream ports hold
+``tready`` and ``tvalid`` low; ``s_axis_tready`` is low from the cycle after
+the core accepts the start until the last write of the last timestep has
+landed. The core refuses a start that arrives while a load is
 in progress, and the command then completes with ``refused`` set and nothing
-run.
+run. This includes a start that the core decides in the cycle in which the
+first beat of a load is taken.
 
 Registers
 ---------
@@ -128,7 +130,8 @@ Bit     Name            Meaning
                         completes
 1       done            the last command has completed; cleared by the next
                         command write
-2       core_ready      the core domain is out of reset
+2       core_ready      the core domain is out of reset and can take a
+                        command
 3       current         the current buffer (0 for A)
 4       load_active     a load is in progress
 5       unload_active   an unload is in progress
@@ -147,8 +150,8 @@ A write with ``pslverr`` changes nothing. An access is refused with
 ``pslverr`` when:
 
 - it writes TIMESTEPS or any COEF while busy;
-- it writes CONTROL while busy, with both bits set, or with either bit set
-  while ``core_ready`` is 0;
+- it writes CONTROL with start or unload set while busy, with both bits set,
+  or with either bit set while ``core_ready`` is 0;
 - it writes CONTROL with start set while ``load_active`` or ``unload_active``
   is 1;
 - it writes a read-only register, or reads or writes an unused address (a read

@@ -12,6 +12,7 @@ module lbm_command_crossing (
   output logic refused,
   output logic take,
   output logic start_accept,
+  output logic run_start,
   output logic unload_start
 );
 
@@ -50,6 +51,15 @@ module lbm_command_crossing (
   always_ff @(posedge clk) begin
     if (deciding)
       refused <= ~command_unload & load_busy;
+  end
+
+  // The run starts one cycle after the acceptance, from a register, so that
+  // s_axis_tvalid reaches only the port strip's registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      run_start <= 1'b0;
+    else
+      run_start <= start_accept;
   end
 
   // acknowledge

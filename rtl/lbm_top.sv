@@ -47,6 +47,7 @@ module lbm_top #(
   logic [15:0]               completed;
   logic                      take;
   logic                      start_accept;
+  logic                      run_start;
   logic                      unload_start;
   logic                      steps_zero;
   logic                      run_active;
@@ -144,6 +145,7 @@ module lbm_top #(
     .refused      (refused),
     .take         (take),
     .start_accept (start_accept),
+    .run_start    (run_start),
     .unload_start (unload_start)
   );
 
@@ -156,7 +158,7 @@ module lbm_top #(
     .take               (take),
     .held_timesteps     (held_timesteps),
     .held_coefficients  (held_coefficients),
-    .run_start          (start_accept),
+    .run_start          (run_start),
     .load_swap          (load_swap),
     .load_valid         (load_valid),
     .load_position      (load_position),
@@ -189,6 +191,7 @@ module lbm_top #(
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tready (s_axis_tready),
     .start_accept  (start_accept),
+    .run_start     (run_start),
     .run_active    (run_active),
     .run_landing   (run_landing),
     .unload_active (unload_active),

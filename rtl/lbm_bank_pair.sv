@@ -68,8 +68,6 @@ module lbm_bank_pair #(
   end
 
   // bank roles
-  // The current buffer is read and the other one written, so no bank ever
-  // sees a read and a write in one cycle.
   always_ff @(posedge clk) begin
     read_buffer <= current;
     select_buffer <= current;

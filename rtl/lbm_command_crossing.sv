@@ -41,8 +41,6 @@ module lbm_command_crossing (
   end
 
   // decide in the cycle after the take
-  // A start that meets a load, including its first beat in this very cycle,
-  // is refused.
   assign start_accept = deciding & ~command_unload & ~load_busy & ~steps_zero;
   assign start_end = deciding & ~command_unload & (load_busy | steps_zero);
   assign unload_start = deciding & command_unload;
@@ -53,8 +51,8 @@ module lbm_command_crossing (
       refused <= ~command_unload & load_busy;
   end
 
-  // The run starts one cycle after the acceptance, from a register, so that
-  // s_axis_tvalid reaches only the port strip's registers.
+  // The run starts from a register one cycle after the acceptance, so that
+  // s_axis_tvalid reaches only registers in the port strip.
   always_ff @(posedge clk) begin
     if (!rst_n)
       run_start <= 1'b0;

@@ -18,9 +18,6 @@ module lbm_feeder #(
   localparam int DIRECTION_X [19] = '{0, 1, -1, 0, 0, 0, 0, 1, -1, 1, -1, 1, -1, 1, -1, 0, 0, 0, 0};
 
   // R1 transport registers
-  // Lane x of a word takes lane (x - c_dx) mod 8 of the bank word, which is
-  // wiring only. With four tiles, tile t takes lane t in the first cycle of
-  // an address and lane t + 4 in the second.
   for (genvar tile = 0; tile < N_TILES; tile++) begin : g_tile
     for (genvar direction = 0; direction < 19; direction++) begin : g_direction
       localparam int FIRST = (tile - DIRECTION_X[direction] + 8) % 8;
@@ -43,11 +40,8 @@ module lbm_feeder #(
   end
 
   // W0 transport registers and load data select
-  // Lane x of every bank takes the result of tile x mod N_TILES. A load beat
-  // puts its first word on the bank of its position and the second word on
-  // the next bank. Each bank takes its own copy of the run mode one cycle
-  // late, which is safe because results and load beats reach W0 at least
-  // three cycles after the mode changes.
+  // Each bank copies the run mode one cycle late. Results and load beats
+  // reach W0 at least three cycles after the mode changes.
   for (genvar direction = 0; direction < 19; direction++) begin : g_write
     logic run_mode;
 

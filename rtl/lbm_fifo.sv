@@ -11,8 +11,8 @@ module lbm_fifo #(
   input  logic             out_ready
 );
 
-  // The output register is one of the DEPTH entries. The writer holds a
-  // credit for each entry, so the FIFO has no full flag.
+  // The writer holds a credit for each entry, output register included, so
+  // there is no full flag.
   localparam int STORE = DEPTH - 1;
   localparam int POINTER_BITS = $clog2(STORE);
 
@@ -28,10 +28,9 @@ module lbm_fifo #(
   assign head_take = head_free & ((stored != '0) | in_valid);
 
   // storage
-  // Every beat is written at the write pointer. A beat that passes straight
-  // to an empty head is skipped by the read pointer in the same cycle, so
-  // out_ready, which arrives late from the port, never reaches the storage
-  // enables.
+  // Every beat is stored, and one that passes straight to the head is
+  // skipped by the read pointer. This keeps out_ready, which arrives late
+  // from the port, off the storage enables.
   always_ff @(posedge clk) begin
     if (in_valid)
       storage[write_pointer] <= in_data;

@@ -104,14 +104,18 @@ module lbm_register_file #(
 
   // refusals
   assign command = apb_pwdata[1:0];
-  assign command_refused = (command != 2'b00) & (busy | (&command) | ~ready_sync | (command[0] & (load_sync | unload_sync)));
-  assign read_refused = ~(is_identification | is_control | is_status | is_timesteps | is_completed | is_coefficient);
-  assign write_refused = read_refused | is_identification | is_status | is_completed | ((is_timesteps | is_coefficient) & busy) | (is_control & command_refused);
+  assign command_refused = (command != 2'b00)
+                         & (busy | (&command) | ~ready_sync | (command[0] & (load_sync | unload_sync)));
+  assign read_refused = ~(is_identification | is_control | is_status | is_timesteps | is_completed
+                          | is_coefficient);
+  assign write_refused = read_refused | is_identification | is_status | is_completed
+                         | ((is_timesteps | is_coefficient) & busy) | (is_control & command_refused);
   assign apb_pslverr = access & (apb_pwrite ? write_refused : read_refused);
   assign write_done = access & apb_pwrite & ~write_refused;
 
   // read data
-  assign status = {21'd0, dropped, refused, error_sync, 2'd0, unload_sync, load_sync, current_sync, ready_sync, done, busy};
+  assign status = {21'd0, dropped, refused, error_sync, 2'd0, unload_sync, load_sync, current_sync,
+                   ready_sync, done, busy};
 
   always_comb begin
     apb_prdata = 32'd0;
@@ -130,14 +134,11 @@ module lbm_register_file #(
   end
 
   // ready
-  // The synchronized reset is itself a register, so pready comes straight
-  // from a flip-flop and accesses complete from the first cycle out of reset.
   assign apb_pready = rst_n;
 
   // command and held data
-  // The request rises with the command write, or once the acknowledge of the
-  // previous command has fallen. A fall of core_ready drops the command, even in the cycle in
-  // which its acknowledge arrives.
+  // The request waits for the previous acknowledge to fall. A fall of
+  // core_ready drops the command even if its acknowledge arrives with it.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       busy <= 1'b0;

@@ -42,9 +42,8 @@ module lbm_stream_load (
   assign accept = s_axis_tvalid & s_axis_tready;
 
   // beat position
-  // The position holds the direction (one-hot) and the address of the first
-  // word of the last beat taken. Each beat moves it on by two words, and it
-  // returns to its reset value, beat -1, after the last beat of a sub-block.
+  // The position is that of the last beat taken. Its reset value is beat -1,
+  // to which it returns after beat 2431.
   assign final_accept = accept & position[15] & (&address);
   assign beat_final = position[17] & (&address);
 
@@ -95,8 +94,6 @@ module lbm_stream_load (
   end
 
   // buffer swap
-  // The loaded buffer becomes current at the edge that writes its last beat,
-  // or after an unload in progress has ended.
   assign load_swap = (final_w1 | written) & ~unload_active;
   assign load_busy = load_active | accept;
 
@@ -115,7 +112,8 @@ module lbm_stream_load (
         load_error <= 1'b0;
       else if (port_valid && port_last != beat_final)
         load_error <= 1'b1;
-      s_axis_tready <= ~start_accept & ~run_start & ~(run_active & ~run_landing) & ~final_accept & ~(filled & ~load_swap);
+      s_axis_tready <= ~start_accept & ~run_start & ~(run_active & ~run_landing) & ~final_accept
+                       & ~(filled & ~load_swap);
     end
   end
 

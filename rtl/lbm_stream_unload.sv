@@ -45,10 +45,7 @@ module lbm_stream_unload #(
   logic                   head_last;
 
   // read issue on credit
-  // A read spends one credit, and a beat taken at the port returns it one
-  // cycle later. The credits never exceed the FIFO entries, so a beat never
-  // finds the FIFO full. The next address is kept beside the address for the
-  // second word of a beat that wraps from direction 18 to bank 0.
+  // The next address serves bank 0 when a beat wraps from direction 18.
   assign issue = issuing & ((credits != '0) | credit_return);
   assign issue_final = issue_position[15] & (&issue_address);
 
@@ -108,8 +105,6 @@ module lbm_stream_unload #(
   end
 
   // gather
-  // Every select register is masked by its tag, and only the two banks of
-  // the beat pass.
   always_comb begin
     gather_low = '0;
     gather_high = '0;

@@ -49,7 +49,7 @@ module lbm_timestep_controller #(
 
   // command capture
   // The coefficients are taken one cycle after the count, from a register,
-  // because they fan out wide. The request and its held data are still high.
+  // because they fan out wide. Their request is still high then.
   always_ff @(posedge clk) begin
     coefficient_take <= take;
     if (coefficient_take)
@@ -74,8 +74,8 @@ module lbm_timestep_controller #(
   assign steps_zero = steps_left == 16'd0;
 
   // address counter
-  // With four tiles every address is read in two cycles, and the select
-  // register takes the same word twice.
+  // With four tiles each address is read twice, so the select register
+  // needs no enable.
   if (N_TILES == 4) begin : g_two_cycles
     assign step_last = step_phase & (&step_address);
 
@@ -118,8 +118,6 @@ module lbm_timestep_controller #(
   end
 
   // tile clock enables
-  // Each gate opens in the cycle before the first site reaches its tile and
-  // closes once the last result has been taken into W0.
   always_ff @(posedge clk) begin
     if (!rst_n)
       clock_enable <= '0;
@@ -128,9 +126,8 @@ module lbm_timestep_controller #(
   end
 
   // result count and drain
-  // Tile 0 stands for every tile, since all take the same sites in the same
-  // cycles. The count of its results gives the write address and marks the
-  // last result of a timestep, whatever the tile latency.
+  // Tile 0 stands for every tile. Counting its results gives the write
+  // address and the drain for any tile latency.
   assign last_result = result_valid & (&result_count);
 
   always_ff @(posedge clk) begin
@@ -154,9 +151,6 @@ module lbm_timestep_controller #(
   end
 
   // W0 write control
-  // A run writes every bank at the result's address. With four tiles the
-  // first result of an address fills lanes 0 to 3 of the write registers and
-  // the second fills lanes 4 to 7 and writes the word.
   if (N_TILES == 4) begin : g_pairs
     assign result_write = result_count[0];
   end else begin : g_single

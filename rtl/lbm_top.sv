@@ -29,9 +29,8 @@ module lbm_top #(
   localparam int DIRECTION_Y [19] = '{0, 0, 0, 1, -1, 0, 0, 1, -1, -1, 1, 0, 0, 0, 0, 1, -1, 1, -1};
   localparam int DIRECTION_Z [19] = '{0, 0, 0, 0, 0, 1, -1, 0, 0, 0, 0, 1, -1, -1, 1, 1, -1, -1, 1};
 
-  // Nine cycles from a read's issue to the FIFO and back to its credit: A, S,
-  // R0, R1, two stages, the FIFO write, the beat at the port and the credit
-  // register.
+  // The unload round trip is nine cycles: A, S, R0, R1, two stages, the FIFO
+  // write, the beat at the port and the returned credit.
   localparam int UNLOAD_DEPTH = 9;
 
   logic                      core_reset_n;
@@ -291,7 +290,7 @@ module lbm_top #(
     );
   end
 
-  // The top's own chains are stitched in the layout.
+  // top chains, stitched in the layout
   assign scan_out[N_TILES*11 +: 14] = '0;
 
 endmodule

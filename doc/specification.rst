@@ -226,7 +226,9 @@ progress. A start that meets the first beat of a load in the same cycle is
 refused.
 
 The core accepts a request only after it has seen it low since its own reset
-ended and since its previous command. If the register file is reset while a
+ended and since its previous command. It raises ``core_ready`` once it has
+seen the request low after its reset, so the register file never issues a
+command that the core would not take. If the register file is reset while a
 command runs, the request falls before the acknowledge rises. The command
 then runs to its end without an acknowledge, and a request that is high by
 then belongs to a new command and is accepted at once.

@@ -14,12 +14,11 @@ module lbm_tile (
 
   localparam int LATENCY = 12;
 
-  logic tile_clk;
-
-  logic [303:0] f;
-  logic [239:0] coef_q;
+  logic             tile_clk;
+  logic [303:0]     f;
+  logic [239:0]     coef_q;
   logic [LATENCY:0] valid;
-  logic [303:0] f_delayed;
+  logic [303:0]     f_stage [LATENCY-2];
 
   logic signed [19:0] jx;
   logic signed [19:0] jy;
@@ -28,26 +27,23 @@ module lbm_tile (
   logic [9:0][2:0]    jy_digits;
   logic [9:0][2:0]    jz_digits;
   logic signed [19:0] e_part;
+  logic signed [17:0] pxy;
+  logic signed [17:0] pyz;
+  logic signed [17:0] pxz;
   logic signed [23:0] eps_part;
-  logic signed [21:0] dqx;
-  logic signed [21:0] dqy;
-  logic signed [21:0] dqz;
   logic signed [20:0] pxx3;
   logic signed [20:0] pixx3;
   logic signed [19:0] pww;
   logic signed [19:0] piww;
-  logic signed [17:0] pxy;
-  logic signed [17:0] pyz;
-  logic signed [17:0] pxz;
-  logic signed [18:0] mx;
-  logic signed [18:0] my;
-  logic signed [18:0] mz;
-
-  logic signed [29:0] d_e;
-  logic signed [28:0] d_eps;
   logic signed [21:0] d_qx;
   logic signed [21:0] d_qy;
   logic signed [21:0] d_qz;
+  logic signed [18:0] d_mx;
+  logic signed [18:0] d_my;
+  logic signed [18:0] d_mz;
+
+  logic signed [29:0] d_e;
+  logic signed [28:0] d_eps;
   logic signed [24:0] d_pxx3;
   logic signed [24:0] d_pixx3;
   logic signed [23:0] d_pww;
@@ -55,9 +51,6 @@ module lbm_tile (
   logic signed [23:0] d_pxy;
   logic signed [23:0] d_pyz;
   logic signed [23:0] d_pxz;
-  logic signed [18:0] d_mx;
-  logic signed [18:0] d_my;
-  logic signed [18:0] d_mz;
 
   logic signed [30:0] r_e;
   logic signed [29:0] r_eps;
@@ -82,18 +75,18 @@ module lbm_tile (
   logic signed [35:0] a4;
   logic signed [35:0] a5;
   logic signed [35:0] a6;
-  logic signed [35:0] a7;
-  logic signed [35:0] a8;
-  logic signed [35:0] a9;
-  logic signed [35:0] a10;
-  logic signed [35:0] a11;
-  logic signed [35:0] a12;
-  logic signed [35:0] a13;
-  logic signed [35:0] a14;
-  logic signed [35:0] a15;
-  logic signed [35:0] a16;
-  logic signed [35:0] a17;
-  logic signed [35:0] a18;
+  logic signed [32:0] a7;
+  logic signed [32:0] a8;
+  logic signed [32:0] a9;
+  logic signed [32:0] a10;
+  logic signed [32:0] a11;
+  logic signed [32:0] a12;
+  logic signed [32:0] a13;
+  logic signed [32:0] a14;
+  logic signed [32:0] a15;
+  logic signed [32:0] a16;
+  logic signed [32:0] a17;
+  logic signed [32:0] a18;
 
   // the reset opens the gate so that it reaches the valid bits
   lbm_clock_gate u_clock_gate (
@@ -122,15 +115,20 @@ module lbm_tile (
 
   assign f_out_valid = valid[LATENCY];
 
+  // f_stage[n] holds the site that entered n + 1 cycles before
   lbm_tile_delay #(.WIDTH(304), .DEPTH(LATENCY - 2)) u_delay (
-    .clk (tile_clk),
-    .in  (f),
-    .out (f_delayed)
+    .clk   (tile_clk),
+    .in    (f),
+    .stage (f_stage)
   );
 
   lbm_tile_moments u_moments (
     .clk       (tile_clk),
     .f         (f),
+    .f_2       (f_stage[1]),
+    .f_4       (f_stage[3]),
+    .rest_3    (f_stage[2][15:0]),
+    .rest_4    (f_stage[3][15:0]),
     .jx        (jx),
     .jy        (jy),
     .jz        (jz),
@@ -138,20 +136,20 @@ module lbm_tile (
     .jy_digits (jy_digits),
     .jz_digits (jz_digits),
     .e_part    (e_part),
+    .pxy       (pxy),
+    .pyz       (pyz),
+    .pxz       (pxz),
     .eps_part  (eps_part),
-    .dqx       (dqx),
-    .dqy       (dqy),
-    .dqz       (dqz),
     .pxx3      (pxx3),
     .pixx3     (pixx3),
     .pww       (pww),
     .piww      (piww),
-    .pxy       (pxy),
-    .pyz       (pyz),
-    .pxz       (pxz),
-    .mx        (mx),
-    .my        (my),
-    .mz        (mz)
+    .d_qx      (d_qx),
+    .d_qy      (d_qy),
+    .d_qz      (d_qz),
+    .d_mx      (d_mx),
+    .d_my      (d_my),
+    .d_mz      (d_mz)
   );
 
   lbm_tile_equilibrium u_equilibrium (
@@ -163,35 +161,23 @@ module lbm_tile (
     .jy_digits (jy_digits),
     .jz_digits (jz_digits),
     .e_part    (e_part),
+    .pxy       (pxy),
+    .pyz       (pyz),
+    .pxz       (pxz),
     .eps_part  (eps_part),
-    .dqx       (dqx),
-    .dqy       (dqy),
-    .dqz       (dqz),
     .pxx3      (pxx3),
     .pixx3     (pixx3),
     .pww       (pww),
     .piww      (piww),
-    .pxy       (pxy),
-    .pyz       (pyz),
-    .pxz       (pxz),
-    .mx        (mx),
-    .my        (my),
-    .mz        (mz),
     .d_e       (d_e),
     .d_eps     (d_eps),
-    .d_qx      (d_qx),
-    .d_qy      (d_qy),
-    .d_qz      (d_qz),
     .d_pxx3    (d_pxx3),
     .d_pixx3   (d_pixx3),
     .d_pww     (d_pww),
     .d_piww    (d_piww),
     .d_pxy     (d_pxy),
     .d_pyz     (d_pyz),
-    .d_pxz     (d_pxz),
-    .d_mx      (d_mx),
-    .d_my      (d_my),
-    .d_mz      (d_mz)
+    .d_pxz     (d_pxz)
   );
 
   lbm_tile_relaxation u_relaxation (
@@ -269,7 +255,7 @@ module lbm_tile (
 
   lbm_tile_update u_update (
     .clk   (tile_clk),
-    .f     (f_delayed),
+    .f     (f_stage[LATENCY-3]),
     .a0    (a0),
     .a1    (a1),
     .a2    (a2),

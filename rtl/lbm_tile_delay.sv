@@ -4,10 +4,8 @@ module lbm_tile_delay #(
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] in,
-  output logic [WIDTH-1:0] out
+  output logic [WIDTH-1:0] stage [DEPTH]
 );
-
-  logic [WIDTH-1:0] stage [DEPTH];
 
   always_ff @(posedge clk) begin
     stage[0] <= in;
@@ -15,7 +13,5 @@ module lbm_tile_delay #(
       stage[i] <= stage[i-1];
     end
   end
-
-  assign out = stage[DEPTH-1];
 
 endmodule

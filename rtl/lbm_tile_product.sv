@@ -11,7 +11,7 @@ module lbm_tile_product #(
 );
 
   localparam int ROW_WIDTH = A_WIDTH + 1;
-  localparam int WIDTH = A_WIDTH + 2 * DIGITS;
+  localparam int WIDTH = OUT_WIDTH + SHIFT;
   localparam int ROWS = DIGITS + 1;
 
   function automatic int rows_after(input int rows, input int levels);
@@ -42,18 +42,80 @@ module lbm_tile_product #(
     return offset;
   endfunction
 
+  // columns of the last carry row that can be 1, found by running the tree on masks
+  function automatic logic [WIDTH-1:0] carry_columns();
+    logic [WIDTH-1:0] mask [ROWS];
+    logic [WIDTH-1:0] x;
+    logic [WIDTH-1:0] y;
+    logic [WIDTH-1:0] z;
+    int rows;
+    int groups;
+    for (int k = 0; k < DIGITS; k++) begin
+      mask[k] = WIDTH'({ROW_WIDTH{1'b1}}) << (2 * k);
+    end
+    x = sign_offset();
+    for (int k = 0; k < DIGITS; k++) begin
+      x = x | (WIDTH'(1) << (2 * k));
+    end
+    mask[DIGITS] = x;
+    rows = ROWS;
+    while (rows > 2) begin
+      groups = rows / 3;
+      for (int g = 0; g < groups; g++) begin
+        x = mask[3*g];
+        y = mask[3*g+1];
+        z = mask[3*g+2];
+        mask[2*g] = x | y | z;
+        mask[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+      for (int i = 3 * groups; i < rows; i++) begin
+        mask[i-groups] = mask[i];
+      end
+      rows = rows - groups;
+    end
+    return mask[1];
+  endfunction
+
   localparam int LEVELS = level_count(ROWS);
   localparam logic [WIDTH-1:0] OFFSET = sign_offset();
+  localparam logic [WIDTH-1:0] CARRY_COLUMNS = carry_columns();
+  localparam int CARRY_BITS = $countones(CARRY_COLUMNS);
 
-  logic [ROW_WIDTH-1:0] single;
-  logic [ROW_WIDTH-1:0] double;
-  logic [WIDTH-1:0]     partial [ROWS];
-  logic [WIDTH-1:0]     negative_row;
-  logic [WIDTH-1:0]     sum;
-  logic [WIDTH-1:0]     carry;
-  logic [WIDTH-1:0]     full;
-  logic                 round_up;
-  logic signed [WIDTH-SHIFT-1:0] rounded;
+  function automatic logic [CARRY_BITS-1:0] compress(input logic [WIDTH-1:0] value);
+    logic [CARRY_BITS-1:0] stored;
+    int n;
+    n = 0;
+    for (int i = 0; i < WIDTH; i++) begin
+      if (CARRY_COLUMNS[i]) begin
+        stored[n] = value[i];
+        n++;
+      end
+    end
+    return stored;
+  endfunction
+
+  function automatic logic [WIDTH-1:0] expand(input logic [CARRY_BITS-1:0] stored);
+    logic [WIDTH-1:0] value;
+    int n;
+    value = '0;
+    n = 0;
+    for (int i = 0; i < WIDTH; i++) begin
+      if (CARRY_COLUMNS[i]) begin
+        value[i] = stored[n];
+        n++;
+      end
+    end
+    return value;
+  endfunction
+
+  logic [ROW_WIDTH-1:0]  single;
+  logic [ROW_WIDTH-1:0]  double;
+  logic [WIDTH-1:0]      partial [ROWS];
+  logic [WIDTH-1:0]      negative_row;
+  logic [WIDTH-1:0]      sum;
+  logic [CARRY_BITS-1:0] carry;
+  logic [WIDTH-1:0]      full;
+  logic                  round_up;
 
   // the negative bits share a row with the offsets, below their lowest bit
   if (2 * (DIGITS - 1) >= ROW_WIDTH - 1) begin : layout_check
@@ -77,7 +139,7 @@ module lbm_tile_product #(
     partial[DIGITS] = negative_row;
   end
 
-  // carry-save tree of full adders
+  // carry-save tree of full adders, kept modulo 2^WIDTH
   for (genvar l = 0; l < LEVELS; l++) begin : level
     localparam int INPUTS = rows_after(ROWS, l);
     localparam int GROUPS = INPUTS / 3;
@@ -99,16 +161,15 @@ module lbm_tile_product #(
 
   always_ff @(posedge clk) begin
     sum <= level[LEVELS-1].out[0];
-    carry <= level[LEVELS-1].out[1];
+    carry <= compress(level[LEVELS-1].out[1]);
   end
 
   // carry propagation, then round to nearest even
-  assign full = sum + carry;
+  assign full = sum + expand(carry);
   assign round_up = full[SHIFT-1] & ((|full[SHIFT-2:0]) | full[SHIFT]);
-  assign rounded = $signed(full[WIDTH-1:SHIFT]) + $signed({1'b0, round_up});
 
   always_ff @(posedge clk) begin
-    product <= rounded[OUT_WIDTH-1:0];
+    product <= $signed(full[WIDTH-1:SHIFT]) + $signed({1'b0, round_up});
   end
 
 endmodule

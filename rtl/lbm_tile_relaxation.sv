@@ -33,16 +33,20 @@ module lbm_tile_relaxation (
   output logic signed [19:0] r_mz
 );
 
-  logic [8:0][2:0] coef_encoded [15];
+  logic [7:0][2:0] coef_encoded [15];
+  logic [7:0][2:0] coef_low_digits [15];
   logic [8:0][2:0] coef_digits [15];
 
-  // radix-4 digits of each coefficient, registered once because coef is stable during a run
+  // Radix-4 digits of each coefficient, registered once because coef is
+  // stable during a run. Encoded as a signed word, the coefficient lacks
+  // 2^16 times its top bit, which the ninth digit adds back.
   for (genvar k = 0; k < 15; k++) begin : encoder
-    lbm_tile_booth #(.WIDTH(17)) u_digits (.value({1'b0, coef[16*k +: 16]}), .digits(coef_encoded[k]));
+    lbm_tile_booth #(.WIDTH(16)) u_digits (.value(coef[16*k +: 16]), .digits(coef_encoded[k]));
+    assign coef_digits[k] = {{2'b00, coef[16*k+15]}, coef_low_digits[k]};
   end
 
   always_ff @(posedge clk) begin
-    coef_digits <= coef_encoded;
+    coef_low_digits <= coef_encoded;
   end
 
   // deviation times coefficient, rounded at 15 bits

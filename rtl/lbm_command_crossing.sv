@@ -12,6 +12,7 @@ module lbm_command_crossing (
   output logic refused,
   output logic take,
   output logic start_accept,
+  output logic run_accept,
   output logic run_start,
   output logic unload_start
 );
@@ -41,7 +42,8 @@ module lbm_command_crossing (
   end
 
   // decide in the cycle after the take
-  assign start_accept = deciding & ~command_unload & ~load_busy & ~steps_zero;
+  assign start_accept = deciding & ~command_unload & ~load_busy;
+  assign run_accept = start_accept & ~steps_zero;
   assign start_end = deciding & ~command_unload & (load_busy | steps_zero);
   assign unload_start = deciding & command_unload;
   assign complete = start_end | run_done | unload_done;
@@ -57,7 +59,7 @@ module lbm_command_crossing (
     if (!rst_n)
       run_start <= 1'b0;
     else
-      run_start <= start_accept;
+      run_start <= run_accept;
   end
 
   // acknowledge

@@ -6,6 +6,7 @@ module lbm_stream_load (
   input  logic         s_axis_tlast,
   output logic         s_axis_tready,
   input  logic         start_accept,
+  input  logic         run_accept,
   input  logic         run_start,
   input  logic         run_active,
   input  logic         run_landing,
@@ -112,7 +113,7 @@ module lbm_stream_load (
         load_error <= 1'b0;
       else if (port_valid && port_last != beat_final)
         load_error <= 1'b1;
-      s_axis_tready <= ~start_accept & ~run_start & ~(run_active & ~run_landing) & ~final_accept
+      s_axis_tready <= ~run_accept & ~run_start & ~(run_active & ~run_landing) & ~final_accept
                        & ~(filled & ~load_swap);
     end
   end

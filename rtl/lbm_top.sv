@@ -46,6 +46,7 @@ module lbm_top #(
   logic [15:0]               completed;
   logic                      take;
   logic                      start_accept;
+  logic                      run_accept;
   logic                      run_start;
   logic                      unload_start;
   logic                      steps_zero;
@@ -144,6 +145,7 @@ module lbm_top #(
     .refused      (refused),
     .take         (take),
     .start_accept (start_accept),
+    .run_accept   (run_accept),
     .run_start    (run_start),
     .unload_start (unload_start)
   );
@@ -190,6 +192,7 @@ module lbm_top #(
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tready (s_axis_tready),
     .start_accept  (start_accept),
+    .run_accept    (run_accept),
     .run_start     (run_start),
     .run_active    (run_active),
     .run_landing   (run_landing),

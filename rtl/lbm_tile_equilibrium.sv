@@ -41,7 +41,7 @@ module lbm_tile_equilibrium (
   logic signed [23:0] shear_yz;
   logic signed [23:0] shear_xz;
 
-  // momentum products
+  // momentum products, stages 3 and 4
   lbm_tile_product #(.A_WIDTH(20), .DIGITS(10), .SHIFT(14), .OUT_WIDTH(24)) u_xx (.clk(clk), .a(jx), .digits(jx_digits), .product(p_xx));
   lbm_tile_product #(.A_WIDTH(20), .DIGITS(10), .SHIFT(14), .OUT_WIDTH(24)) u_yy (.clk(clk), .a(jy), .digits(jy_digits), .product(p_yy));
   lbm_tile_product #(.A_WIDTH(20), .DIGITS(10), .SHIFT(14), .OUT_WIDTH(24)) u_zz (.clk(clk), .a(jz), .digits(jz_digits), .product(p_zz));
@@ -49,7 +49,7 @@ module lbm_tile_equilibrium (
   lbm_tile_product #(.A_WIDTH(20), .DIGITS(10), .SHIFT(14), .OUT_WIDTH(24)) u_yz (.clk(clk), .a(jz), .digits(jy_digits), .product(p_yz));
   lbm_tile_product #(.A_WIDTH(20), .DIGITS(10), .SHIFT(14), .OUT_WIDTH(24)) u_xz (.clk(clk), .a(jx), .digits(jz_digits), .product(p_xz));
 
-  // stage 1: sums of the products
+  // stage 5: sums of the products
   always_ff @(posedge clk) begin
     square_sum <= p_xx + p_yy + p_zz;
     e_offset <= e_part - p_xx - p_yy - p_zz;
@@ -60,7 +60,7 @@ module lbm_tile_equilibrium (
     shear_xz <= pxz - p_xz;
   end
 
-  // stage 2: scaled deviations from equilibrium
+  // stage 6: scaled deviations from equilibrium
   always_ff @(posedge clk) begin
     d_e <= 19 * e_offset;
     d_eps <= eps_part + 11 * square_sum;

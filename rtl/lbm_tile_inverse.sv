@@ -57,7 +57,7 @@ module lbm_tile_inverse (
   // y_part, z_part and odd 2^-5, the two diagonal bases 2^-3, rest and a0
   // 2^-1, and a7 to a18 hold A_i / 8.
 
-  // stage 1: terms shared between directions, and the odd part of each diagonal pair
+  // stage 9: terms shared between directions, and the odd part of each diagonal pair
   always_ff @(posedge clk) begin
     rest <= 48 * r_eps - 15 * r_e;
     axis_base <= -11 * r_e - 32 * r_eps;
@@ -81,7 +81,7 @@ module lbm_tile_inverse (
     r_pxz_q <= r_pxz;
   end
 
-  // stage 2: the change of every direction
+  // stage 10: the change of every direction
   always_ff @(posedge clk) begin
     a0 <= rest;
     a1 <= axis_base + (x_part <<< 6) - (r_qx_q <<< 7);

@@ -49,7 +49,7 @@ module lbm_tile_relaxation (
     coef_low_digits <= coef_encoded;
   end
 
-  // deviation times coefficient, rounded at 15 bits
+  // deviation times coefficient, rounded at 15 bits, stages 7 and 8
   lbm_tile_product #(.A_WIDTH(30), .DIGITS(9), .SHIFT(15), .OUT_WIDTH(31)) u_e (.clk(clk), .a(d_e), .digits(coef_digits[0]), .product(r_e));
   lbm_tile_product #(.A_WIDTH(29), .DIGITS(9), .SHIFT(15), .OUT_WIDTH(30)) u_eps (.clk(clk), .a(d_eps), .digits(coef_digits[1]), .product(r_eps));
   lbm_tile_product #(.A_WIDTH(22), .DIGITS(9), .SHIFT(15), .OUT_WIDTH(23)) u_qx (.clk(clk), .a(d_qx), .digits(coef_digits[2]), .product(r_qx));

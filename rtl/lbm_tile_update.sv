@@ -81,7 +81,7 @@ module lbm_tile_update (
     end
   end
 
-  // rounded directions
+  // stage 11: rounded directions
   always_ff @(posedge clk) begin
     for (int i = 2; i < 19; i++) begin
       if (i != 3 && i != 5) begin
@@ -90,9 +90,10 @@ module lbm_tile_update (
     end
   end
 
-  // Directions 0, 1, 3 and 5 are derived from the rounded ones. Since the changes
-  // conserve mass and momentum exactly, each derived D is its own change plus the
-  // same combination of residuals, which is a multiple of 2^11.
+  // Directions 0, 1, 3 and 5 are derived from the rounded ones. The changes
+  // conserve mass and momentum exactly, so 2^11 D of a derived direction is its
+  // own change less the same combination of residuals. Only the low bits of
+  // that sum are added here, and they always come to a multiple of 2^11.
   assign correction_sum[0] = $signed({1'b0, change[0][10:0]}) + 2 * residual[2] + 2 * residual[4] + 2 * residual[6] - residual[7] + 3 * residual[8] + residual[9] + residual[10] - residual[11] + 3 * residual[12] + residual[13] + residual[14] - residual[15] + 3 * residual[16] + residual[17] + residual[18];
   assign correction_sum[1] = $signed({1'b0, change[1][10:0]}) - residual[2] + residual[7] - residual[8] + residual[9] - residual[10] + residual[11] - residual[12] + residual[13] - residual[14];
   assign correction_sum[2] = $signed({1'b0, change[3][10:0]}) - residual[4] + residual[7] - residual[8] - residual[9] + residual[10] + residual[15] - residual[16] + residual[17] - residual[18];
@@ -109,7 +110,7 @@ module lbm_tile_update (
     end
   end
 
-  // output register
+  // stage 12: derived directions, output register
   always_ff @(posedge clk) begin
     f_out[15:0] <= saturate(rest_site - rest_high - rest_correction);
     f_out[31:16] <= saturate(site_q[0] - high[0] - correction[0]);

@@ -37,21 +37,21 @@ module lbm_tile_tb;
   // vectors: {coef, f_in, f_out expected}
   logic [847:0] vectors [MaxCases];
   logic [31:0]  count_line [1];
-  int           case_count;
+  int           case_count = 0;
 
   string test = "vectors";
   int    seed = 1;
   real   period_ns = 0.68;
 
-  int edges;
+  int edges = 0;
   int latency = -1;
-  int errors;
-  int entered;
-  int checked;
-  int flushed;
-  bit checking;
-  bit reset_grace;
-  bit frozen;
+  int errors = 0;
+  int entered = 0;
+  int checked = 0;
+  int flushed = 0;
+  bit checking = 1'b0;
+  bit reset_grace = 1'b0;
+  bit frozen = 1'b0;
 
   // sites in flight, oldest first
   int site_index [$];

@@ -104,11 +104,11 @@ module lbm_top_tb;
   string test = "workload";
   int    seed = 1;
   real   period_ns = 0.68;
-  int    errors;
-  int    tiles;
+  int    errors = 0;
+  int    tiles = 0;
 
-  int edges;
-  int pedges;
+  int edges = 0;
+  int pedges = 0;
 
   // clocks, pclk with a seed-dependent phase
   initial begin
@@ -146,51 +146,51 @@ module lbm_top_tb;
   endfunction
 
   // stream source
-  bit source_on;
-  int source_scenario;
-  int source_beat;
-  int source_gap;
+  bit source_on = 1'b0;
+  int source_scenario = 0;
+  int source_beat = 0;
+  int source_gap = 0;
   int source_tlast_beat = Beats - 1;
   int source_extra_tlast = -1;
-  bit source_offered;
-  int load_first_edge;
-  int load_last_edge;
-  int loads_completed;
-  bit load_running;
+  bit source_offered = 1'b0;
+  int load_first_edge = 0;
+  int load_last_edge = 0;
+  int loads_completed = 0;
+  bit load_running = 1'b0;
 
   // stream sink
-  bit           sink_on;
-  int           sink_scenario;
-  bit           sink_result;
-  int           sink_beat;
-  int           sink_stall;
-  int           sink_drop_period;
-  bit           sink_hold;
-  bit           sink_waiting;
-  logic [256:0] sink_waiting_beat;
-  int           unload_first_edge;
-  int           unload_last_edge;
-  int           unloads_completed;
-  int           sink_errors;
+  bit           sink_on = 1'b0;
+  int           sink_scenario = 0;
+  bit           sink_result = 1'b0;
+  int           sink_beat = 0;
+  int           sink_stall = 0;
+  int           sink_drop_period = 0;
+  bit           sink_hold = 1'b0;
+  bit           sink_waiting = 1'b0;
+  logic [256:0] sink_waiting_beat = '0;
+  int           unload_first_edge = 0;
+  int           unload_last_edge = 0;
+  int           unloads_completed = 0;
+  int           sink_errors = 0;
 
   // s_axis_tready windows and rules
-  bit ready_previous;
-  int ready_falls;
-  int ready_rises;
-  int ready_fall_edge;
-  int ready_window;
-  bit ready_hold_high;
-  bit start_pending;
-  bit ready_low_next;
-  bit ready_low_unload;
-  bit core_checking;
-  bit apb_checking;
+  bit ready_previous = 1'b0;
+  int ready_falls = 0;
+  int ready_rises = 0;
+  int ready_fall_edge = 0;
+  int ready_window = 0;
+  bit ready_hold_high = 1'b0;
+  bit start_pending = 1'b0;
+  bit ready_low_next = 1'b0;
+  bit ready_low_unload = 1'b0;
+  bit core_checking = 1'b0;
+  bit apb_checking = 1'b0;
 
   // edges that have seen each reset port low, or high since its release
-  int core_reset_edges;
-  int core_run_edges;
-  int apb_reset_edges;
-  int apb_run_edges;
+  int core_reset_edges = 0;
+  int core_run_edges = 0;
+  int apb_reset_edges = 0;
+  int apb_run_edges = 0;
 
   always @(posedge clk)
     if (rst_n === 1'b0) begin
@@ -413,9 +413,9 @@ module lbm_top_tb;
     end
 
   // APB master, one access at a time
-  int    access_edge;
-  bit    access_hook;
-  int    hook_scenario;
+  int    access_edge = 0;
+  bit    access_hook = 1'b0;
+  int    hook_scenario = 0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
@@ -488,14 +488,14 @@ module lbm_top_tb;
   endtask
 
   // expected register file and status
-  logic [15:0] timesteps_value;
+  logic [15:0] timesteps_value = '0;
   logic [15:0] coef_value [Slots];
-  logic [15:0] completed_value;
-  bit          expect_done;
-  bit          expect_refused;
-  bit          expect_dropped;
-  bit          expect_load_error;
-  bit          expect_current;
+  logic [15:0] completed_value = '0;
+  bit          expect_done = 1'b0;
+  bit          expect_refused = 1'b0;
+  bit          expect_dropped = 1'b0;
+  bit          expect_load_error = 1'b0;
+  bit          expect_current = 1'b0;
 
   function automatic logic [31:0] expected_status();
     logic [31:0] status;
@@ -689,11 +689,10 @@ module lbm_top_tb;
     finish_command(where, count);
   endtask
 
-  // a start with a count of 0 completes at once
+  // a start with a count of 0 completes at once, with s_axis_tready held high
   task automatic run_empty(string where);
     logic [31:0] status;
     wait_pclk(4);
-    start_pending = 1'b1;
     write_register(AddrControl, CommandStart, 1'b0);
     expect_done = 1'b0;
     expect_refused = 1'b0;
@@ -934,6 +933,10 @@ module lbm_top_tb;
     write_register(AddrControl, CommandStart, 1'b1);
     write_register(AddrControl, CommandUnload, 1'b1);
     write_register(AddrControl, 32'h3, 1'b1);
+    write_register(AddrControl, 32'h0, 1'b0);
+    read_register(AddrStatus, status);
+    if (status !== (expected_status() | 32'h21))
+      report_error($sformatf("held unload after control writes: STATUS %h", status));
     check_registers("while busy");
     if (sink_beat != 0)
       report_error("unload beats taken while m_axis_tready was held low");
@@ -1053,15 +1056,13 @@ module lbm_top_tb;
       end
     join
     wait_load("extreme load after the core reset");
-    expect_current = !expect_current;
-    wait_ready("extreme load after the core reset", 64);
-    check_status("extreme load after the core reset");
 
-    // the second load is held until the first has become current
+    // a second load offered back to back is held until the first has become current
     arm_source(Small, 0);
     wait_load("small load");
-    expect_current = !expect_current;
+    expect_current = 1'b0;
     wait_ready("small load", 64);
+    check_status("two loads after the core reset");
 
     // mid-unload: the command is dropped and the output FIFO emptied
     arm_sink(Small, 1'b0, 20);
@@ -1090,7 +1091,7 @@ module lbm_top_tb;
     unload(Small, 1'b1, 10, "small result after the reset");
   endtask
 
-  int presetn_rise_pedge;
+  int presetn_rise_pedge = 0;
   always @(posedge presetn)
     presetn_rise_pedge = pedges;
 
@@ -1173,7 +1174,6 @@ module lbm_top_tb;
     write_register(AddrTimesteps, 32'h0, 1'b0);
     timesteps_value = '0;
     for (int delay = 0; delay <= 100; delay += 4) begin
-      start_pending = 1'b1;
       write_register(AddrControl, CommandStart, 1'b0);
       expect_done = 1'b0;
       expect_refused = 1'b0;
@@ -1191,7 +1191,6 @@ module lbm_top_tb;
       // first access after the reset
       read_register(AddrStatus, status);
       wait_core_ready_quiet(status);
-      start_pending = 1'b0;
       if (status[Busy] || status[Refused])
         report_error($sformatf("reset %0d cycles into a command: STATUS %h", delay, status));
       if (apb && (status[Done] || status[Dropped]))

@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 THREADS ?= 6
 PYTHON ?= python3
-ABSTRACT_SOURCE ?= place
+ABSTRACT_SOURCE ?= grt
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -21,7 +21,7 @@ grt_FILE := 5_grt
 
 # design inputs of each level
 lbm_tile_RTL := rtl/lbm_clock_gate.sv $(filter-out rtl/lbm_tile.sv,$(wildcard rtl/lbm_tile_*.sv)) rtl/lbm_tile.sv
-lbm_tile_LAST := place
+lbm_tile_LAST := grt
 lbm_top_RTL := $(wildcard rtl/*.sv)
 lbm_top_BLACKBOXES := lbm_tile
 lbm_top_MACROS := fakeram_256x128
@@ -124,16 +124,16 @@ $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $
 # Checks of the placed design, at SS in the functional mode. OpenROAD times
 # the DEF as sign-off does, because the router's own timer reads some
 # conditional arcs of the full adders differently once case analysis is set.
-CHECK_STAGE ?= place
-check-flow-%: build/%/$$($$(CHECK_STAGE)_FILE).odb
-	$(call layout_env,$*) $(call timing_env,$(CHECK_STAGE)) SDC_MODE=func CORNERS=SS \
-	  INPUT_DEF=build/$*/$($(CHECK_STAGE)_FILE).def \
+check_stage = $(or $(CHECK_STAGE),$($(1)_LAST))
+check-flow-%: build/%/$$($$(call check_stage,$$*)_FILE).odb
+	$(call layout_env,$*) $(call timing_env,$(call check_stage,$*)) SDC_MODE=func CORNERS=SS \
+	  INPUT_DEF=build/$*/$($(call check_stage,$*)_FILE).def \
 	  $(OPENROAD) flow/common/check.tcl 2>&1 | tee build/$*/check_flow.log
 	$(PYTHON) scripts/check_flow.py build/$*/check_flow.log --level $*
 
-check-floorplan-%: build/%/$$($$(CHECK_STAGE)_FILE).odb
+check-floorplan-%: build/%/$$($$(call check_stage,$$*)_FILE).odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --floorplan build/$*/2_floorplan.def \
-	  --placed build/$*/$($(CHECK_STAGE)_FILE).def --chains build/$*/scan_chains.txt
+	  --placed build/$*/$($(call check_stage,$*)_FILE).def --chains build/$*/scan_chains.txt
 
 ci-flow: $(foreach level,$(LEVELS),check-flow-$(level) check-floorplan-$(level))
 

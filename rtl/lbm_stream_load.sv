@@ -21,6 +21,7 @@ module lbm_stream_load (
   output logic [255:0] load_data
 );
 
+  logic         ready;
   logic         accept;
   logic         final_accept;
   logic         beat_final;
@@ -40,6 +41,9 @@ module lbm_stream_load (
   logic         final_w0;
   logic         final_w1;
 
+  // The port closes as soon as the synchronized reset falls, one edge before
+  // the registers take it, so no beat is taken at the edge that resets them.
+  assign s_axis_tready = ready & rst_n;
   assign accept = s_axis_tvalid & s_axis_tready;
 
   // beat position
@@ -104,7 +108,7 @@ module lbm_stream_load (
       filled <= 1'b0;
       written <= 1'b0;
       load_error <= 1'b0;
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       load_active <= (load_active | accept) & ~load_swap;
       filled <= (filled & ~load_swap) | final_accept;
@@ -113,8 +117,8 @@ module lbm_stream_load (
         load_error <= 1'b0;
       else if (port_valid && port_last != beat_final)
         load_error <= 1'b1;
-      s_axis_tready <= ~run_accept & ~run_start & ~(run_active & ~run_landing) & ~final_accept
-                       & ~(filled & ~load_swap);
+      ready <= ~run_accept & ~run_start & ~(run_active & ~run_landing) & ~final_accept
+               & ~(filled & ~load_swap);
     end
   end
 

@@ -42,6 +42,7 @@ module lbm_stream_unload #(
   logic                   stage_valid;
   logic [256:0]           port;
   logic                   port_valid;
+  logic                   head_valid;
   logic                   head_last;
 
   // read issue on credit
@@ -142,11 +143,13 @@ module lbm_stream_unload #(
     .rst_n     (rst_n),
     .in_valid  (port_valid),
     .in_data   (port),
-    .out_valid (m_axis_tvalid),
+    .out_valid (head_valid),
     .out_data  ({head_last, m_axis_tdata}),
     .out_ready (m_axis_tready)
   );
 
+  // closed one edge before the reset reaches the FIFO, as s_axis_tready
+  assign m_axis_tvalid = head_valid & rst_n;
   assign m_axis_tlast = head_last & m_axis_tvalid;
   assign unload_done = m_axis_tvalid & m_axis_tready & head_last;
 

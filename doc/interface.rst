@@ -169,7 +169,11 @@ Resets
 
 Each reset is asynchronous at its port, passes a two-flip-flop synchronizer in
 its own domain, and is applied synchronously. Every register of a domain takes
-its reset value while the synchronized reset is low.
+its reset value while the synchronized reset is low. ``s_axis_tready``,
+``m_axis_tvalid`` and ``apb_pready`` are low whenever the synchronized reset
+of their domain is low. They therefore fall one edge before the registers take
+the reset, and no transfer completes at an edge that resets the logic behind
+its port.
 
 ========= ======================= =============================================
 Reset     Minimum low time        Effect of this reset alone

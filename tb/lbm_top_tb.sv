@@ -41,7 +41,6 @@ module lbm_top_tb;
   localparam int LoadError = 8;
   localparam int Refused = 9;
   localparam int Dropped = 10;
-  localparam logic [31:0] StatusUsed = 32'h0000_073F;
 
   localparam logic [31:0] CommandStart = 32'h1;
   localparam logic [31:0] CommandUnload = 32'h2;
@@ -151,11 +150,8 @@ module lbm_top_tb;
   int source_beat = 0;
   int source_gap = 0;
   int source_tlast_beat = Beats - 1;
-  int source_extra_tlast = -1;
   bit source_offered = 1'b0;
   int load_first_edge = 0;
-  int load_last_edge = 0;
-  int loads_completed = 0;
   bit load_running = 1'b0;
 
   // stream sink
@@ -168,9 +164,7 @@ module lbm_top_tb;
   bit           sink_hold = 1'b0;
   bit           sink_waiting = 1'b0;
   logic [256:0] sink_waiting_beat = '0;
-  int           unload_first_edge = 0;
   int           unload_last_edge = 0;
-  int           unloads_completed = 0;
   int           sink_errors = 0;
 
   // s_axis_tready windows and rules
@@ -179,6 +173,8 @@ module lbm_top_tb;
   int ready_rises = 0;
   int ready_fall_edge = 0;
   int ready_window = 0;
+  real ready_fall_time = 0.0;
+  real ready_rise_time = 0.0;
   bit ready_hold_high = 1'b0;
   bit start_pending = 1'b0;
   bit ready_low_next = 1'b0;
@@ -216,7 +212,6 @@ module lbm_top_tb;
     source_gap = gap;
     source_offered = 1'b0;
     source_tlast_beat = Beats - 1;
-    source_extra_tlast = -1;
     source_on = 1'b1;
   endtask
 
@@ -249,7 +244,7 @@ module lbm_top_tb;
       s_axis_tvalid = $urandom_range(0, 99) >= source_gap;
     if (s_axis_tvalid) begin
       s_axis_tdata = load_beats[source_scenario * Beats + source_beat];
-      s_axis_tlast = source_beat == source_tlast_beat || source_beat == source_extra_tlast;
+      s_axis_tlast = source_beat == source_tlast_beat;
     end else begin
       s_axis_tdata = random_beat();
       s_axis_tlast = $urandom_range(0, 1);
@@ -326,10 +321,12 @@ module lbm_top_tb;
     if (s_axis_tready && !ready_previous) begin
       ready_rises++;
       ready_window = edge_number - ready_fall_edge;
+      ready_rise_time = $realtime;
     end
     if (!s_axis_tready && ready_previous) begin
       ready_falls++;
       ready_fall_edge = edge_number;
+      ready_fall_time = $realtime;
     end
     ready_previous = s_axis_tready;
 
@@ -344,8 +341,6 @@ module lbm_top_tb;
       if (source_beat == Beats) begin
         source_on = 1'b0;
         load_running = 1'b0;
-        load_last_edge = edge_number;
-        loads_completed++;
         ready_hold_high = 1'b0;
         ready_low_next = 1'b1;
         ready_low_unload = sink_on;
@@ -363,15 +358,12 @@ module lbm_top_tb;
         if (sink_waiting && beat_word !== sink_waiting_beat)
           report_error($sformatf("m_axis beat %0d changed before it was taken", sink_beat));
         if (m_axis_tready) begin
-          if (sink_beat == 0)
-            unload_first_edge = edge_number;
           check_unload_beat(sink_beat);
           sink_beat++;
           sink_waiting = 1'b0;
           if (sink_beat == Beats) begin
             sink_on = 1'b0;
             unload_last_edge = edge_number;
-            unloads_completed++;
             ready_low_unload = 1'b0;
           end
         end else begin
@@ -811,6 +803,8 @@ module lbm_top_tb;
     run(step_counts[Flow], "workload run", 1'b1, window);
     $display("s_axis_tready low for %0d cycles in %0d timesteps", window, step_counts[Flow]);
     $display("FIGURE timestep_cycles %0d", (window + step_counts[Flow] - 1) / step_counts[Flow]);
+    $display("FIGURE run_start_ns %0d", int'(ready_fall_time));
+    $display("FIGURE run_end_ns %0d", int'(ready_rise_time));
     unload(Flow, 1'b1, 0, "workload unload");
   endtask
 

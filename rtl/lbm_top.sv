@@ -1,5 +1,5 @@
 module lbm_top #(
-  parameter int N_TILES = 8
+  parameter int N_TILES = 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -1,0 +1,29 @@
+Flow checks on bad inputs
+=========================
+
+Each of the flow's own checks was run once on an input broken on purpose, to
+see it fail. The broken copies were made outside the repository from the
+tile's run ``tile_12_stage``.
+
+``scripts/check_floorplan.py`` was given a placed DEF with ``f_in[0]`` moved
+to the east edge, and a chain list in which chain 1 claims 1,914 flops. It
+exited with 1::
+
+  FAIL  876 pins on their edges and layers ['f_in[0] on east, target west']
+  FAIL  each chain lists its length of flops
+  FAIL  longest chain 1914 flops, limit 1000
+  FAIL  10058 scan flops, all on chains
+  lbm_tile: 4 failed
+
+``scripts/check_flow.py`` was given the log of ``flow/common/check.tcl`` run
+with an SDC that names a port the tile lacks, and, on the first placement,
+the log of a run whose setup slack was negative and not pending. Both exited
+with 1::
+
+  FAIL lbm_tile sdc: [WARNING STA-0366] port 'no_such_port' not found.
+  FAIL lbm_tile flow_lbm_tile_setup: -30.2 ps, not in signoff/pending
+
+On the unbroken run both checks pass.
+
+Not seen to fail yet: the macro, supply and grid checks, which need a level
+with macros or a broken grid.

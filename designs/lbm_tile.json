@@ -2,6 +2,7 @@
   "top": "lbm_tile",
   "files": [
     "rtl/lbm_clock_gate.sv",
+    "rtl/lbm_tile_booth.sv",
     "rtl/lbm_tile_product.sv",
     "rtl/lbm_tile_moments.sv",
     "rtl/lbm_tile_equilibrium.sv",

@@ -26,27 +26,31 @@ Bank                   ``fakeram_256x128``, 256 words of 128 bits, one per
                        direction and buffer, 38 in all
 Bank word              one direction of the eight sites of an address
 Bank address           16 z + y
-Tiles                  ``N_TILES``, 8 or 4
+Tiles                  ``N_TILES``, 8 or 4, set to 4 by the first synthesis
 Tile datapath          19 distributions of one site in and out per cycle
 Planned cells          34,000 a tile, 30,000 of the top's own, 302,000 in all
                        with eight tiles
 Planned flip-flops     about 9,000 a tile, 10,500 of the top's own
+Synthesized cells      53,300 a tile, 40,300 of the top's own with four tiles,
+                       253,500 in all
+Synthesized flip-flops 9,395 a tile, 13,670 of the top's own with four tiles
 Stream beat            256 bits, two bank words
 Sub-block transfer     2,432 beats
 ====================== ========================================================
 
 ``N_TILES`` is a parameter of ``lbm_top``. It is set once, after the first
 synthesis, to the value in {4, 8} whose total cell count (``N_TILES`` tiles
-plus the top's own cells) lies nearer to 300,000. With the top at 30,000 cells
-the two choices are equally near for a tile of 45,000 cells, so eight tiles
-stand unless the tile comes out a third over its plan. The ID register reports
-``N_TILES``, and the top testbench prints it beside the timestep figure.
+plus the top's own cells) lies nearer to 300,000. The first synthesis gave
+253,500 cells with four tiles and 470,600 with eight (44,300 of the top's own),
+so ``N_TILES`` is 4. The ID register reports ``N_TILES``, and the top
+testbench prints it beside the timestep figure.
 
-In every cycle of a timestep each of the 19 banks of the read buffer returns
-one word and each bank of the write buffer takes one, 2,432 bits each way.
-This equals eight tiles of 304 bits. The read and write buffers are separate
-macros, so every bank has at most one access a cycle and single-port macros
-serve.
+With eight tiles, each of the 19 banks of the read buffer returns one word in
+every cycle of a timestep and each bank of the write buffer takes one, 2,432
+bits each way. This equals eight tiles of 304 bits. With four tiles every
+word serves two cycles, so the banks run at half that rate. The read and write
+buffers are separate macros, so every bank has at most one access a cycle and
+single-port macros serve.
 
 A stream beat carries two consecutive words of the sub-block order. Their
 directions differ (``d`` and ``d + 1``, or 18 and 0), so they fall in
@@ -104,24 +108,25 @@ R0 is the tightest of the top's stages. Of the 680 ps period the SRAM access
 takes 218 ps and the setup uncertainty 20 ps, which leaves about 440 ps, less
 the register's setup time, for the buffer select and the wire within the
 pair's channel. R1 has nearly the whole period for the wire from the bank
-pair to the transport strip. A farther floorplan can add one transport stage each
-way.
+pair to the transport strip. A farther floorplan can add one transport stage
+each way.
 
 The last write of a timestep is made ``L + 7`` cycles after the cycle A of
 its address, where ``L`` is the tile latency. The cycle A of the next
 timestep's first address can coincide with that write, because its read is
-sampled one cycle later. A timestep therefore takes ``262 + L`` cycles, 276
-with ``L`` at 14. The target is a fill of at most 28 cycles beyond
-``2048 / N_TILES``, that is, at most 284 cycles a timestep with eight tiles
-and at most 540 with four. At ``L`` of 14 this leaves eight cycles for added
-transport stages. The top testbench measures the timestep length in a
-sustained run.
+sampled one cycle later. With eight tiles a timestep therefore takes
+``262 + L`` cycles.
 
-With ``N_TILES`` at 4, tile ``t`` takes lane ``t`` in the first cycle of each
+With four tiles, tile ``t`` takes lane ``t`` in the first cycle of each
 address and lane ``t + 4`` in the second. The read address advances every
 second cycle, the select register holds its word for two cycles, and the
 write register assembles the word over two cycles and writes it once. A
 timestep takes ``518 + L`` cycles.
+
+The target is a fill of at most 28 cycles beyond ``2048 / N_TILES``, that is,
+at most 540 cycles a timestep with four tiles and 284 with eight. At ``L`` of
+14 either count leaves eight cycles for added transport stages. The top
+testbench measures the timestep length in a sustained run.
 
 Tile pipeline
 -------------
@@ -324,15 +329,19 @@ Level        Chains                      Flip-flops per chain  Scan ports
 tile         ``S_T`` = 11, ``clk``       about 820             ``scan_in``,
                                                                ``scan_out``
                                                                [10:0]
-top, own     13 on ``clk``, 1 on         about 800 on ``clk``  part of the
-             ``pclk``                                          top's ports
-top, ports   ``11 N_TILES + 14``, 102                          ``scan_in``,
-             with eight tiles                                  ``scan_out``
+top, own     13 on ``clk``, 1 on         about 1,030 on        part of the
+             ``pclk``                    ``clk``               top's ports
+top, ports   ``11 N_TILES + 14``, 58                           ``scan_in``,
+             with four tiles                                   ``scan_out``
 ============ =========================== ===================== ==============
 
-Eleven tile chains follow from 9,000 flip-flops at 900 a chain, with one
-spare for growth. The order of the top's scan ports is given in the interface
-document.
+Eleven tile chains follow from the planned 9,000 flip-flops at 900 a chain,
+with one to spare, and hold 854 or 855 flip-flops each after the first
+synthesis. The top's 13 ``clk`` chains were planned for 10,500 flip-flops.
+The first synthesis counted 13,670 of the top's own, which would put about
+1,030 on each ``clk`` chain, over the limit. The top's chain count is
+therefore not yet settled. The order of the top's scan ports is given in the
+interface document.
 
 In shift mode ``scan_en`` opens every tile clock gate and holds the ``ce``
 of every SRAM low, so the shift neither depends on ``clk_en`` nor disturbs a
@@ -390,9 +399,11 @@ edges, and plain channels between tiles are at most 12 um. The floorplan
 document gives the outline, the placement of the banks, the tiles and the
 strips, and the pin order.
 
-The tile is 1:2 (width to height) at 66% utilization. With about 6,000 um2 of
-cells its area is about 9,100 um2, so it measures about 68 by 136 um. Data
-flows west to east inside it.
+The tile is 1:2 (width to height) at 66% utilization, and its size follows
+from its cell area. The plan of 6,000 um2 of cells gave about 68 by 136 um.
+The first synthesis gave 8,393 um2 with every flip-flop counted as its scan
+version, which puts the tile's die at 81.4 by 162.8 um. Data flows west to
+east inside it.
 
 ===== =======================================================================
 Edge  Pins
@@ -414,8 +425,8 @@ drop 2% from the bumps to the tile pins, the SRAM pins and its own cells. The
 top is fed from a bump array on M9 whose pitch is an integration assumption
 given in the floorplan document.
 
-Each SRAM counts as 3 mW while accessed. During a run with eight tiles all 38
-are accessed in every cycle, so the SRAMs draw 114 mW. The top's analysis takes each tile's
+Each SRAM counts as 3 mW while accessed, so the 38 SRAMs count as 114 mW
+during a run. The top's analysis takes each tile's
 power from the tile's own sign-off run, so the tiles' current is part of the
 top's drop. This will be confirmed by the first complete sign-off run of the
 top.

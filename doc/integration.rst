@@ -2,7 +2,7 @@ Baskunchak-LBM integration notes
 ================================
 
 The subsystem is integrated as one hard block, ``lbm_top``, which contains
-``N_TILES`` instances of the hardened tile ``lbm_tile`` and 38
+four instances (``N_TILES``) of the hardened tile ``lbm_tile`` and 38
 ``fakeram_256x128`` macros. The chip carries 16 such blocks. The block is
 L-shaped, with all its pins on the west edge, and it takes its supply from a
 bump array on M9. Figures marked as estimates have not yet been measured on
@@ -56,18 +56,18 @@ Outline and pins
 
 The outline is an L whose bounding box is twice as wide as tall. The
 northeast corner, 35% of the width and half the height, is left out for the
-chip's HBM PHY. The first estimate of the bounding box is 780 by 390 um, with
-the notch beyond x = 507 um and y = 195 um. These figures are estimates until
-the outline is fixed at RTL freeze, and the floorplan document gives the
-fixed values.
+chip's HBM PHY. The first estimate of the bounding box, made for eight tiles, is 780 by 390
+um, with the notch beyond x = 507 um and y = 195 um. These figures are
+estimates until the outline is fixed at RTL freeze, and the floorplan
+document gives the fixed values.
 
 Every signal, clock, reset and scan pin is on the west edge. No pin sits on
 either edge of the notch, and the notch holds no cell, macro or wire of the
 block. The block routes signals on M1 to M7 and power on M8 and M9, so the
 chip can route nothing over it.
 
-The tile measures about 68 by 136 um (estimate). It is an internal macro of
-the block, and the chip does not place it. Its views are handed off for the
+The tile measures 81.4 by 162.8 um in its first layout, which is not yet
+final. It is an internal macro of the block, and the chip does not place it. Its views are handed off for the
 block's own review.
 
 Supply
@@ -90,7 +90,7 @@ Scan
 Port         Dir   Description
 ============ ===== ==================================================
 scan_en      in    shift enable, 0 in functional mode
-scan_in      in    ``11 N_TILES + 14`` chain inputs, 102 with eight tiles
+scan_in      in    ``11 N_TILES + 14`` chain inputs, 58 with four tiles
 scan_out     out   chain outputs, in the same order
 ============ ===== ==================================================
 

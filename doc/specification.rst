@@ -316,8 +316,8 @@ The minimum of four ``pclk`` periods is long enough for every step below.
   periods before a new CONTROL write can raise it, which spans many ``clk``
   edges, so the core always sees the fall.
 
-Scan and clock gating
----------------------
+Scan
+----
 
 Every flip-flop is a scan flip-flop. Chains never mix clock domains and hold
 at most 1,000 flip-flops, and the flow aims at 900. The chains are stitched
@@ -326,7 +326,7 @@ in the layout, by location, after a first global placement.
 ============ =========================== ===================== ==============
 Level        Chains                      Flip-flops per chain  Scan ports
 ============ =========================== ===================== ==============
-tile         ``S_T`` = 11, ``clk``       about 820             ``scan_in``,
+tile         ``S_T`` = 11, ``clk``       854 or 855            ``scan_in``,
                                                                ``scan_out``
                                                                [10:0]
 top, own     13 on ``clk``, 1 on         about 1,030 on        part of the
@@ -336,8 +336,7 @@ top, ports   ``11 N_TILES + 14``, 58                           ``scan_in``,
 ============ =========================== ===================== ==============
 
 Eleven tile chains follow from the planned 9,000 flip-flops at 900 a chain,
-with one to spare, and hold 854 or 855 flip-flops each after the first
-synthesis. The top's 13 ``clk`` chains were planned for 10,500 flip-flops.
+with one to spare. The first synthesis counted 9,395 flip-flops a tile. The top's 13 ``clk`` chains were planned for 10,500 flip-flops.
 The first synthesis counted 13,670 of the top's own, which would put about
 1,030 on each ``clk`` chain, over the limit. The top's chain count is
 therefore not yet settled. The order of the top's scan ports is given in the
@@ -346,6 +345,9 @@ interface document.
 In shift mode ``scan_en`` opens every tile clock gate and holds the ``ce``
 of every SRAM low, so the shift neither depends on ``clk_en`` nor disturbs a
 macro.
+
+Clock gating
+------------
 
 In functional mode the controller raises a tile's ``clk_en`` one cycle before
 the first site of a timestep and lowers it when ``f_out_valid`` has returned

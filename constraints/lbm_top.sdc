@@ -61,7 +61,15 @@ set_output_delay {*}$core_outside -max [expr {$stream_share * $clk_period}] $str
 set_output_delay {*}$core_outside -min 0.0 $stream_out
 
 # APB ports
-set apb_share [expr {4500.0 / 10000.0}]
+# The APB master is given 4.5 ns of the 10 ns period. In the shift mode the
+# APB ports only have to be constrained, and they take the stream ports'
+# share of the 5 ns period, because 45% at both ends leaves too little for the
+# read multiplexer between address and read data.
+if {$mode eq "shift"} {
+  set apb_share $stream_share
+} else {
+  set apb_share [expr {4500.0 / 10000.0}]
+}
 set apb_in [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set apb_outside [at_mean_arrival pclk]
@@ -93,10 +101,12 @@ set_output_delay {*}$apb_outside -max [expr {$stream_share * $pclk_period}] $sca
 set_output_delay {*}$apb_outside -min 0.0 $scan_apb_out
 
 # In the functional mode scan_en holds every scan multiplexer on its data
-# input, so no value from scan_in is taken and scan_out is not read.
+# input, so no value from scan_in is taken and scan_out is not read. The
+# scan paths are still bounded, by the shift period, so that they stay
+# constrained.
 if {$mode eq "func"} {
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  set_max_delay 5000.0 -from [get_ports scan_in*]
+  set_max_delay 5000.0 -to [get_ports scan_out*]
 }
 
 # resets
@@ -104,6 +114,8 @@ if {$mode eq "func"} {
 # of its own domain. The bound keeps the first stage's input within one core
 # period of the pin, and hold is not checked because the synchronizer takes
 # either value.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock pclk [get_ports presetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

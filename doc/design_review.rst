@@ -1,10 +1,11 @@
 Baskunchak-LBM design review
 ============================
 
-The plan was reviewed against the requirements before design work began, and
-again after changes to the unload, the relaxation rounding, the load, the
-command acknowledge and the IR-drop analysis. Each row below is a fault shown
-by a concrete case, with the change made and the run that covers it. Tile
+The plan was reviewed against the requirements before design work began. A
+second review of the revised plan found five more faults, in the unload, the
+relaxation rounding, the load, the command acknowledge and the IR-drop
+analysis. Each row below is a fault shown by a concrete case, with the change
+made and the run that covers it. Tile
 runs belong to the tile testbench and top runs to the top testbench, both
 named by their ``+test=`` value.
 

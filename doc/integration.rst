@@ -23,7 +23,7 @@ presetn   40 ns low    40 ns low      APB reset, active low, asynchronous
 The block synchronizes each reset in its own domain. The resets may be
 asserted and released in any order and at any time, and either may be
 asserted alone. The chip must hold each one low for at least the minimum
-length given, which is 59 ``clk`` periods for ``rst_n``. The effect of each
+length given, which is about 59 ``clk`` periods for ``rst_n``. The effect of each
 reset is given in the interface document, section Resets.
 
 The block has no clock divider, PLL or generated clock. The tiles gate their

@@ -303,8 +303,8 @@ The minimum of four ``pclk`` periods is long enough for every step below.
   The first may be lost to metastability, the next two fill the
   synchronizer, and the fourth applies the reset to every register of the
   domain.
-- The core reset is much longer than its own synchronizer needs (59 ``clk``
-  periods against three). It must be long enough for the register file to
+- The core reset is much longer than its own synchronizer needs (about 59
+  ``clk`` periods against three). It must be long enough for the register file to
   see ``core_ready`` fall, or a pending request would stay high and never be
   acknowledged. ``core_ready`` is low for the length of the reset to within
   one ``clk`` period, which spans at least three ``pclk`` edges. At most one

@@ -48,8 +48,9 @@ uncertainty. The budgets assume that the chip's clock reaches the stream
 engine's registers and the block's ``clk`` pin at the same time, and the
 same for ``pclk`` and the APB master. The block's port registers sit next to
 their pins. Timing in the block is signed off at SS (0.63 V, 100 C) for setup
-and at SS and FF for hold, with 5% OCV. ``scan_en`` is static in each mode,
-and the scan ports are timed only in the shift mode.
+and at SS and FF for hold, with 5% OCV. ``scan_en`` is static in each mode.
+In the shift mode the scan ports take the stream ports' share of the period
+(272 / 680) as input and output delay, 2.0 ns of the 5.0 ns shift period.
 
 Outline and pins
 ----------------

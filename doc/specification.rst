@@ -72,7 +72,7 @@ address gives the periodic wrap in y and z, and the rotation gives it in x.
 A timestep reads the current buffer at all 256 home addresses, one a cycle,
 and writes the other buffer. At its end the written buffer becomes current
 (the swap). A run of an odd number of timesteps
-therefore changes the current buffer, and an even number leaves it as it was.
+changes the current buffer, and an even number leaves it as it was.
 
 The first reads of a timestep need words written in the last cycles of the
 one before. For example, home address 0 reads direction 15 (0, 1, 1) at
@@ -114,7 +114,7 @@ each way.
 The last write of a timestep is made ``L + 7`` cycles after the cycle A of
 its address, where ``L`` is the tile latency. The cycle A of the next
 timestep's first address can coincide with that write, because its read is
-sampled one cycle later. With eight tiles a timestep therefore takes
+sampled one cycle later. With eight tiles a timestep takes
 ``262 + L`` cycles.
 
 With four tiles, tile ``t`` takes lane ``t`` in the first cycle of each
@@ -338,8 +338,8 @@ top, ports   ``11 N_TILES + 14``, 58                           ``scan_in``,
 Eleven tile chains follow from the planned 9,000 flip-flops at 900 a chain,
 with one to spare. The first synthesis counted 9,395 flip-flops a tile. The top's 13 ``clk`` chains were planned for 10,500 flip-flops.
 The first synthesis counted 13,670 of the top's own, which would put about
-1,030 on each ``clk`` chain, over the limit. The top's chain count is
-therefore not yet settled. The order of the top's scan ports is given in the
+1,030 on each ``clk`` chain, over the limit, and the top's chain count is
+not yet settled. The order of the top's scan ports is given in the
 interface document.
 
 In shift mode ``scan_en`` opens every tile clock gate and holds the ``ce``
@@ -351,7 +351,7 @@ Clock gating
 
 In functional mode the controller raises a tile's ``clk_en`` one cycle before
 the first site of a timestep and lowers it when ``f_out_valid`` has returned
-to 0. The tiles are therefore gated between timesteps and whenever no run is
+to 0. The tiles are gated between timesteps and whenever no run is
 active, through loads, unloads and idle time.
 
 Modes and timing targets

@@ -91,7 +91,7 @@ Scan
 Port         Dir   Description
 ============ ===== ==================================================
 scan_en      in    shift enable, 0 in functional mode
-scan_in      in    ``11 N_TILES + 14`` chain inputs, 58 with four tiles
+scan_in      in    ``11 N_TILES + 17`` chain inputs, 61 with four tiles
 scan_out     out   chain outputs, in the same order
 ============ ===== ==================================================
 

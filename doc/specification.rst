@@ -329,18 +329,18 @@ Level        Chains                      Flip-flops per chain  Scan ports
 tile         ``S_T`` = 11, ``clk``       854 or 855            ``scan_in``,
                                                                ``scan_out``
                                                                [10:0]
-top, own     13 on ``clk``, 1 on         about 1,030 on        part of the
-             ``pclk``                    ``clk``               top's ports
-top, ports   ``11 N_TILES + 14``, 58                           ``scan_in``,
+top, own     16 on ``clk``, 1 on         about 830 on ``clk``  part of the
+             ``pclk``                                          top's ports
+top, ports   ``11 N_TILES + 17``, 61                           ``scan_in``,
              with four tiles                                   ``scan_out``
 ============ =========================== ===================== ==============
 
 Eleven tile chains follow from the planned 9,000 flip-flops at 900 a chain,
-with one to spare. The first synthesis counted 9,395 flip-flops a tile. The top's 13 ``clk`` chains were planned for 10,500 flip-flops.
-The first synthesis counted 13,670 of the top's own, which would put about
-1,030 on each ``clk`` chain, over the limit, and the top's chain count is
-not yet settled. The order of the top's scan ports is given in the
-interface document.
+with one to spare, and hold the 9,395 flip-flops that the first synthesis
+counted. The top's own 13,670 flip-flops (four tiles) would put about 1,030
+on each of 13 ``clk`` chains, over the limit, so the top has 16 ``clk``
+chains. The ``pclk`` domain has a few hundred flip-flops and one chain. The
+order of the top's scan ports is given in the interface document.
 
 In shift mode ``scan_en`` opens every tile clock gate and holds the ``ce``
 of every SRAM low, so the shift neither depends on ``clk_en`` nor disturbs a

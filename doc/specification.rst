@@ -132,28 +132,36 @@ Tile pipeline
 -------------
 
 The tile applies the arithmetic of `Collision arithmetic`_ to one site per
-cycle. Its stage plan is as follows.
+cycle. Its latency ``L`` from input register to output register is 12
+cycles, two under the limit of 14.
 
-====== =====================================================================
-Stage  Work
-====== =====================================================================
-0      input register for ``f_in``, ``f_in_valid`` and ``coef``
-1      nine pair sums and differences, carry-save trees of the moments
-2      carry-propagate adders, moment register
-3 to 4 six momentum products, each rounded at 14 fraction bits
-5      equilibrium and the 15 scaled deviations
-6 to 7 15 relaxation products, each rounded once at 14 fraction bits
-8 to 9 inverse transform at 25 fraction bits, carry-save then
-       carry-propagate, even and odd parts per pair
-10     rounding of 15 direction changes, directions 0, 1, 3 and 5 from
-       conservation of mass and momentum
-11     update ``f - D`` with saturation to 16 bits, output register
-====== =====================================================================
+======== =====================================================================
+Stage    Work
+======== =====================================================================
+0        input register for ``f_in``, ``f_in_valid`` and ``coef``
+1 to 2   momentum sums, then their radix-4 Booth digits; the coefficients'
+         digits are registered once
+3 to 4   six momentum products, a carry-save tree into a sum and carry
+         register, then the carry-propagate adder and the rounding at 14
+         fraction bits
+5 to 6   sums of the products, then the 15 scaled deviations
+7 to 8   15 relaxation products in the same two-stage form, rounded at 15
+         bits
+9 to 10  inverse transform at 25 fraction bits, shared terms, then the 19
+         sums ``A_i``
+11       the 15 rounded directions (``f - D`` with saturation) and the
+         residual correction for directions 0, 1, 3 and 5
+12       ``f - D`` for the four derived directions, output register
+======== =====================================================================
 
-The latency ``L`` runs from the input register to the output register and is
-at most 14 cycles. The stage table above is the plan for it. The input
-distributions travel in a delay line beside the datapath to the update, and
-the valid bit travels with its site. The intermediate widths are given in
+The even moments enter two stages late and the q and m moments four stages
+late, from taps of the delay line that carries the input distributions to
+the update, because they need no product. The library's full adders take 60
+to 90 ps at SS, so the momentum sums and the energy-squared deviation each
+take a stage of their own. The four derived directions are formed from the
+rounding residuals of the others, which equals the sums of the conservation
+rules because the exact changes conserve mass and momentum. The valid bit
+travels with its site. The intermediate widths are given in
 `Collision arithmetic`_.
 
 The tile holds its own clock gate at the root of its clock tree, in a wrapper

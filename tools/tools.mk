@@ -4,3 +4,6 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM = poppy
 EQUIV = eqcheck
+
+# repair after detailed routing, sourced by the route stage
+ROUTE_REPAIR = tools/route_repair.tcl

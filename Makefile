@@ -5,23 +5,24 @@ SHELL := /bin/bash
 
 THREADS ?= 6
 PYTHON ?= python3
-ABSTRACT_SOURCE ?= grt
+ABSTRACT_SOURCE ?= route
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 LEVELS := lbm_tile lbm_top
-STAGES := synth floorplan place cts grt
+STAGES := synth floorplan place cts grt route
 synth_FILE := 1_synth
 floorplan_FILE := 2_floorplan
 place_FILE := 3_place
 cts_FILE := 4_cts
 grt_FILE := 5_grt
+route_FILE := 6_route
 
 # design inputs of each level
 lbm_tile_RTL := rtl/lbm_clock_gate.sv $(filter-out rtl/lbm_tile.sv,$(wildcard rtl/lbm_tile_*.sv)) rtl/lbm_tile.sv
-lbm_tile_LAST := grt
+lbm_tile_LAST := route
 lbm_top_RTL := $(wildcard rtl/*.sv)
 lbm_top_BLACKBOXES := lbm_tile
 lbm_top_MACROS := fakeram_256x128
@@ -36,6 +37,7 @@ floorplan_SCRIPTS := $(common_SCRIPTS) flow/common/floorplan.tcl flow/common/sca
 place_SCRIPTS := $(common_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
 cts_SCRIPTS := $(common_SCRIPTS) flow/common/cts.tcl
 grt_SCRIPTS := $(common_SCRIPTS) flow/common/grt.tcl
+route_SCRIPTS := $(common_SCRIPTS) flow/common/route.tcl
 abstract_SCRIPTS := $(common_SCRIPTS) flow/common/abstract.tcl
 
 stamps := $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),build/$(level)/$($(stage)_FILE).stamp) build/$(level)/abstract.stamp)
@@ -66,6 +68,9 @@ build/%/4_cts.stamp: build/%/3_place.stamp FORCE
 build/%/5_grt.stamp: build/%/4_cts.stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(grt_SCRIPTS) $(call level_files,$*)
 
+build/%/6_route.stamp: build/%/5_grt.stamp FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(route_SCRIPTS) $(ROUTE_REPAIR) $(call level_files,$*)
+
 build/%/abstract.stamp: build/%/$$($$(ABSTRACT_SOURCE)_FILE).stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $(ABSTRACT_SOURCE)" $< $(abstract_SCRIPTS) $(call level_files,$*)
 
@@ -93,9 +98,14 @@ build/%/5_grt.odb: build/%/5_grt.stamp | build/%/4_cts.odb
 	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=build/$*/4_cts.odb OUTPUT=build/$*/5_grt \
 	  $(PNR) flow/common/grt.tcl 2>&1 | tee build/$*/5_grt.log
 
+build/%/6_route.odb: build/%/6_route.stamp | build/%/5_grt.odb
+	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=build/$*/5_grt.odb OUTPUT=build/$*/6_route \
+	  ROUTE_REPAIR=$(ROUTE_REPAIR) \
+	  $(PNR) flow/common/route.tcl 2>&1 | tee build/$*/6_route.log
+
 # how a saved stage is timed again: its clock tree and its wires
 timing_env = CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(1)),0,1) \
-  PARASITICS=$(if $(filter floorplan place cts,$(1)),placement,global_routing)
+  PARASITICS=$(if $(filter floorplan place cts,$(1)),placement,$(if $(filter route,$(1)),extracted,global_routing))
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view takes the slow clock to output.
@@ -126,8 +136,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $
 # conditional arcs of the full adders differently once case analysis is set.
 check_stage = $(or $(CHECK_STAGE),$($(1)_LAST))
 check-flow-%: build/%/$$($$(call check_stage,$$*)_FILE).odb
-	$(call layout_env,$*) $(call timing_env,$(call check_stage,$*)) SDC_MODE=func CORNERS=SS \
-	  INPUT_DEF=build/$*/$($(call check_stage,$*)_FILE).def \
+	$(call layout_env,$*) $(call timing_env,$(call check_stage,$*)) SDC_MODE=func CORNERS="SS FF" \
+	  INPUT_DEF=build/$*/$($(call check_stage,$*)_FILE).def SPEF=build/$*/$($(call check_stage,$*)_FILE).spef \
 	  $(OPENROAD) flow/common/check.tcl 2>&1 | tee build/$*/check_flow.log
 	$(PYTHON) scripts/check_flow.py build/$*/check_flow.log --level $*
 

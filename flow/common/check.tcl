@@ -61,7 +61,14 @@ verdict placement $failed $result
 
 # timing at SS in the functional mode
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$::env(PARASITICS) eq "extracted"} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+if {$tree_built} {
+  read_sdc_against_tree
+}
 puts "figure: setup_slack [sta::worst_slack -max]"
 puts "figure: setup_tns [sta::total_negative_slack -max]"
 puts "figure: hold_slack [sta::worst_slack -min]"

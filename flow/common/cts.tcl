@@ -6,11 +6,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
+read_sdc_against_tree
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -5,6 +5,7 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adj
 global_route -congestion_report_file $::env(OUTPUT)_congestion.rpt
 
 estimate_parasitics -global_routing
+read_sdc_against_tree
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

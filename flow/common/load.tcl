@@ -50,15 +50,25 @@ if {[info exists ::env(INPUT_DEF)]} {
   link_design $level
 }
 
-# after the tree the SDC counts port budgets from the tree's mean arrival
-set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 set ::env(SIGNOFF_MODE) flow
 if {[info exists ::env(SDC_MODE)]} {
   set ::env(SIGNOFF_MODE) $::env(SDC_MODE)
 }
+set ::clock_tree_built 0
 read_sdc $::env(SDC)
-if {$::clock_tree_built} {
+set tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# The SDC measures the mean clock arrival of the built tree when it is read,
+# and port budgets count from it. Stages after the tree therefore read it
+# again once their parasitics are in place.
+proc read_sdc_against_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

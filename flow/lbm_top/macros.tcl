@@ -1,0 +1,102 @@
+set block [ord::get_db_block]
+
+# banks by direction and buffer, tiles by lane
+set banks {}
+set lanes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq $bank_master} {
+    if {![regexp $bank_name_pattern $name -> direction buffer]} {
+      error "bank $name does not match $bank_name_pattern"
+    }
+    lappend banks [list [scan $direction %d] $buffer $name]
+  } elseif {$master eq $tile_master} {
+    if {![regexp $tile_name_pattern $name -> lane]} {
+      error "tile $name does not match $tile_name_pattern"
+    }
+    lappend lanes [list [scan $lane %d] $name]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+set tiles [llength $lanes]
+if {[llength $banks] != 38 || $tiles == 0} {
+  error "found [llength $banks] banks and $tiles tiles"
+}
+
+set bank_size [[$block findInst [lindex $banks 0 2]] getMaster]
+set bank_width [ord::dbu_to_microns [$bank_size getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_size getHeight]]
+set tile_size [[$block findInst [lindex $lanes 0 1]] getMaster]
+set tile_width [ord::dbu_to_microns [$tile_size getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_size getHeight]]
+set pair_width [expr {2 * $bank_width + $pair_channel}]
+
+# bank pairs in columns of the north band, direction 2c in the lower row
+# and 2c+1 above it
+set band_west [expr {$core_margin + $port_strip_width}]
+set band_east [expr {$notch_x - $core_margin}]
+set column_pitch [expr {($band_east - $band_west) / $bank_columns}]
+if {$column_pitch < $pair_width} {
+  error "$bank_columns bank pair columns need [expr {$bank_columns * $pair_width}] um, the band has [expr {$band_east - $band_west}]"
+}
+set upper_y [expr {$die_height - $core_margin - $bank_height}]
+set lower_y [expr {$upper_y - $bank_row_gap - $bank_height}]
+set tile_top [expr {$core_margin + $tile_height}]
+if {$lower_y - $tile_top < 0} {
+  error "the bank rows overlap the tile row"
+}
+
+# tiles in lane order along the south edge, centred under the bank columns
+set row_width [expr {$tiles * $tile_width + ($tiles - 1) * $tile_channel}]
+set tile_west [expr {($band_west + $band_east - $row_width) / 2}]
+foreach tile $lanes {
+  lassign $tile lane name
+  set x [expr {$tile_west + $lane * ($tile_width + $tile_channel)}]
+  place_macro -macro_name $name -location [list $x $core_margin] -orientation R0
+}
+
+# pairs beyond the north band stand east of the tile row, level with the
+# tile tops so that their channels open into the transport strip
+set south_west [expr {$tile_west + $row_width + $tile_channel}]
+foreach bank $banks {
+  lassign $bank direction buffer name
+  set column [expr {$direction / 2}]
+  if {$column < $bank_columns} {
+    set x [expr {$band_west + ($column_pitch - $pair_width) / 2 + $column * $column_pitch}]
+    set y [expr {$direction % 2 ? $upper_y : $lower_y}]
+  } else {
+    set x [expr {$south_west + ($direction - 2 * $bank_columns) * $column_pitch}]
+    set y [expr {$tile_top - $bank_height}]
+  }
+  if {$x + $pair_width > $die_width - $core_margin} {
+    error "bank pair $direction lies beyond the east edge"
+  }
+
+  # buffer A is mirrored so that both banks face the pair's channel
+  if {$buffer eq "a"} {
+    set orient MY
+  } else {
+    set x [expr {$x + $bank_width + $pair_channel}]
+    set orient R0
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+
+# rows stop at the macro halos, and the plain channels between tiles carry
+# wires only
+cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+set tile_spans {}
+foreach tile $lanes {
+  set box [[$block findInst [lindex $tile 1]] getBBox]
+  lappend tile_spans [list [$box xMin] [$box xMax] [$box yMax]]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach west [lrange $tile_spans 0 end-1] east [lrange $tile_spans 1 end] {
+    if {[$box xMin] >= [lindex $west 1] && [$box xMax] <= [lindex $east 0] && [$box yMax] <= [lindex $west 2]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}

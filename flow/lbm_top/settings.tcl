@@ -1,0 +1,40 @@
+# floorplan
+set macro_masters {fakeram_256x128}
+set bank_master fakeram_256x128
+set tile_master lbm_tile
+
+set die_height 369.9
+set die_width [expr {2 * $die_height}]
+set notch_x [expr {round(0.65 * $die_width / 0.054) * 0.054}]
+set notch_y [expr {$die_height / 2}]
+set core_margin 1.08
+
+set port_strip_width 16.2
+set bank_columns 9
+set pair_channel 14.0
+set bank_row_gap 1.08
+set tile_channel 12.0
+
+# direction and buffer of a bank, and lane of a tile, from the instance name
+set bank_name_pattern {pair\D*(\d+)\D.*bank_([ab])}
+set tile_name_pattern {tile\D*(\d+)}
+
+set macro_halo {1.08 0.54}
+set tap_distance 25
+
+# power grid
+set bump_pitch 40.0
+set bump_length 16.0
+set mesh_pitch 16.0
+set mesh_width 1.6
+
+# placement
+set place_density 0.55
+
+# routing
+set min_route_layer M2
+set max_route_layer M7
+
+# scan
+set scan_chains {{clk 44 16} {pclk 60 1}}
+set scan_max_length 1000

@@ -5,7 +5,7 @@ Every run that decided something has a record in this folder. Slack is at
 SS (0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty, hold at SS and FF
 with 8 ps. Unless a record says otherwise, WNS, TNS and hold are those of the
 functional mode, timed by OpenROAD on the stage's DEF with placement
-parasitics. Area is the placed cell area including taps and buffers. Every
+parasitics, or with the extracted SPEF once routed. Area is the placed cell area including taps and buffers. Every
 figure rests on the SRAMs' typical view and on estimated parasitics, so each
 is an estimate. The first two rows were timed by the router's timer in the
 ``flow`` mode, on draft RTL that was never committed.
@@ -20,4 +20,5 @@ tile_case_analysis    d4a6840   grt         +3.9      0          +21.4   0      
 tile_12_stage         69f8469   place       +17.8     0          +15.7   not run   not run   8,723
 tile_12_stage         69f8469   cts         +7.3      0          +18.3   not run   not run   8,941
 tile_12_stage         69f8469   grt         +4.3      0          +20.5   0         not run   8,974
+tile_routed           097540c   route       +5.3      0          +5.6    0         0         8,983
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

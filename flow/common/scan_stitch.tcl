@@ -1,7 +1,3 @@
-# Registers are chained by location after the first global placement: the
-# flops of one clock are sorted along bands that snake from bottom to top,
-# and the sorted list is cut into equal chains. SDFHx* has only QN, so the
-# data is inverted at every stage.
 set block [ord::get_db_block]
 
 # the clock port that a pin's clock comes from, through buffers,
@@ -88,7 +84,7 @@ foreach group $scan_chains {
   set members [dict get $flops $clock]
   set total [llength $members]
 
-  # about two bands per chain, so that each chain stays within a strip
+  # order along bands that snake from bottom to top, two bands a chain
   set bands [expr {2 * $count}]
   set band_height [expr {double($core_height) / $bands}]
   set keyed {}
@@ -119,6 +115,7 @@ foreach group $scan_chains {
       }
     }
 
+    # SDFHx* has only QN, so the shifted data is inverted at every flop
     set bit [expr {$first + $chain}]
     set previous [port_net $block "scan_in\[$bit\]"]
     foreach inst $chain_flops {

@@ -1,7 +1,5 @@
-# Each DFFHQNx<n> becomes the SDFHx<n> of the same threshold voltage, with SE
-# on scan_en and SI left open until stitching. The new instance takes the old
-# one's name, place and nets. scan_replace is not used because it crashes on
-# this platform.
+# The flops are swapped in the database, because scan_replace crashes on
+# this platform. SI stays open until stitching.
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -1,10 +1,8 @@
-# The core holds the netlist's cells at the target utilization, counting
-# every flop as the scan flop that replaces it after the floorplan. The die
-# is twice as tall as wide, with an equal margin on every side.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# cell area, each flop counted as the scan flop that replaces it
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -15,7 +13,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# core width w and height h with h + 2m = 2 (w + 2m) and w h = area / u
+# die twice as tall as wide: core w by h with h + 2m = 2 (w + 2m), w h = area / u
 set core_area [expr {$cell_area / $utilization}]
 set margin $core_margin
 set width [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]

@@ -1,7 +1,3 @@
-# Distributions enter on the west edge and leave on the east edge, bit k of
-# f_out level with bit k of f_in, so that each direction's bits cross the
-# tile in one band. Control, coefficients, scan and clock are on the north
-# edge, with the clock in the middle over the clock gate.
 set block [ord::get_db_block]
 
 proc ports_by_index {block pattern} {
@@ -15,10 +11,13 @@ proc ports_by_index {block pattern} {
   return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
 }
 
+# f_out bit k is level with f_in bit k, so that each direction crosses the
+# tile in one band
 set west [concat f_in_valid [ports_by_index $block {f_in\[*}]]
 set east [concat f_out_valid [ports_by_index $block {f_out\[*}]]
 set coef [ports_by_index $block {coef\[*}]
 set half [expr {[llength $coef] / 2}]
+# clock mid-edge, over the clock gate
 set north [concat \
   [ports_by_index $block {scan_in\[*}] \
   [lrange $coef 0 [expr {$half - 1}]] \

@@ -230,3 +230,10 @@ edges later, where ``L`` is the tile latency (at most 14). ``coef`` must be
 stable from the cycle before the first site of a run until its last result has
 left. ``f_out`` is undefined while ``f_out_valid`` is 0. A reset clears the
 valid bits, so no result leaves after it until a new site enters.
+
+While the gate is closed every register of the tile holds its value. Sites in
+flight stay where they are, ``f_out_valid`` keeps its value (and ``f_out``
+with it while it is 1), and each site leaves after the gate has opened again,
+still ``L`` enabled edges after it entered. A reset with ``clk_en`` low still
+clears the valid bits, because the reset opens the gate, and the sites in
+flight then never leave.

@@ -38,7 +38,9 @@
     "plusargs": [
       "+test=vectors",
       "+test=bubbles +seed=3",
-      "+test=reset +seed=5"
+      "+test=reset +seed=5",
+      "+test=gate +seed=6",
+      "+test=relaxation +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

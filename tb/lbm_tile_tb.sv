@@ -7,6 +7,11 @@ module lbm_tile_tb;
   localparam int GroupSize = 256;
   localparam int MaxLatency = 14;
   localparam int MaxErrors = 10;
+  localparam int DirectedGroups = 8;
+
+  localparam int CX [19] = '{0, 1, -1, 0, 0, 0, 0, 1, -1, 1, -1, 1, -1, 1, -1, 0, 0, 0, 0};
+  localparam int CY [19] = '{0, 0, 0, 1, -1, 0, 0, 1, -1, -1, 1, 0, 0, 0, 0, 1, -1, 1, -1};
+  localparam int CZ [19] = '{0, 0, 0, 0, 0, 1, -1, 0, 0, 0, 0, 1, -1, -1, 1, 1, -1, -1, 1};
 
   logic         clk = 1'b0;
   logic         clk_en;
@@ -44,6 +49,7 @@ module lbm_tile_tb;
   real   period_ns = 0.68;
 
   int edges = 0;
+  int enabled_edges = 0;
   int latency = -1;
   int errors = 0;
   int entered = 0;
@@ -51,7 +57,10 @@ module lbm_tile_tb;
   int flushed = 0;
   bit checking = 1'b0;
   bit reset_grace = 1'b0;
-  bit frozen = 1'b0;
+
+  // outputs after the last checked edge
+  logic         held_valid = 1'b0;
+  logic [303:0] held_result;
 
   // sites in flight, oldest first
   int site_index [$];
@@ -90,7 +99,7 @@ module lbm_tile_tb;
     logic [303:0] expected;
     expected = vectors[index][303:0];
     if (f_out !== expected) begin
-      report_error($sformatf("case %0d: result differs from the model", index));
+      report_error($sformatf("case %0d: result differs from the expected one", index));
       if (errors <= MaxErrors)
         for (int d = 0; d < 19; d++)
           if (f_out[16*d +: 16] !== expected[16*d +: 16])
@@ -99,44 +108,57 @@ module lbm_tile_tb;
   endfunction
 
   // output check, once a cycle after the edge
-  function automatic void check_outputs();
+  function automatic void check_outputs(bit enabled);
     int age;
-    if (!checking || frozen)
+    if (!checking)
       return;
     if ($isunknown(f_out_valid)) begin
       report_error("f_out_valid is unknown");
       return;
     end
-    if (f_out_valid) begin
+    // a closed gate holds every register, so nothing at the outputs may move
+    if (!enabled) begin
+      if (f_out_valid !== held_valid)
+        report_error($sformatf("f_out_valid changed to %b with the gate closed", f_out_valid));
+      else if (held_valid && f_out !== held_result)
+        report_error("f_out changed with the gate closed");
+    end else if (f_out_valid) begin
       if (site_edge.size() == 0) begin
         report_error("f_out_valid with no site in flight");
         return;
       end
-      age = edges - site_edge[0];
+      age = enabled_edges - site_edge[0];
       if (latency < 0) begin
         latency = age;
         if (latency > MaxLatency)
           report_error($sformatf("latency %0d is over %0d", latency, MaxLatency));
       end
       if (age != latency)
-        report_error($sformatf("case %0d left after %0d edges, earlier sites after %0d", site_index[0], age, latency));
+        report_error($sformatf("case %0d left after %0d enabled edges, earlier sites after %0d", site_index[0], age, latency));
       compare_result(site_index[0]);
       checked++;
       void'(site_index.pop_front());
       void'(site_edge.pop_front());
     end else if (site_edge.size() > 0 && !reset_grace) begin
-      age = edges - site_edge[0];
+      age = enabled_edges - site_edge[0];
       if (age >= (latency < 0 ? MaxLatency : latency)) begin
-        report_error($sformatf("case %0d has not left after %0d edges", site_index[0], age));
+        report_error($sformatf("case %0d has not left after %0d enabled edges", site_index[0], age));
         void'(site_index.pop_front());
         void'(site_edge.pop_front());
       end
     end
+    held_valid = f_out_valid;
+    held_result = f_out;
   endfunction
 
+  // the gate takes its enable while the clock is low, before the edge
   task automatic next_cycle();
+    bit enabled;
+    enabled = clk_en !== 1'b0 || rst_n !== 1'b1 || scan_en !== 1'b0;
     @(negedge clk);
-    check_outputs();
+    if (enabled)
+      enabled_edges++;
+    check_outputs(enabled);
     if (errors > 2 * MaxErrors)
       finish_run();
   endtask
@@ -147,10 +169,12 @@ module lbm_tile_tb;
   endtask
 
   task automatic drive_site(int index);
+    if (clk_en !== 1'b1)
+      report_error($sformatf("case %0d driven with the gate closed", index));
     f_in_valid = 1'b1;
     f_in = vectors[index][607:304];
     site_index.push_back(index);
-    site_edge.push_back(edges + 1);
+    site_edge.push_back(enabled_edges + 1);
     entered++;
   endtask
 
@@ -197,7 +221,6 @@ module lbm_tile_tb;
     reset_grace = 1'b1;
     next_cycle();
     reset_grace = 1'b0;
-    frozen = 1'b0;
     flushed += site_edge.size();
     site_index.delete();
     site_edge.delete();
@@ -268,7 +291,6 @@ module lbm_tile_tb;
         end
         if (variant == 2) begin
           clk_en = 1'b0;
-          frozen = 1'b1;
           idle_cycles($urandom_range(1, 3));
         end
         reset_in_flight($urandom_range(1, 3), variant != 0);
@@ -295,6 +317,146 @@ module lbm_tile_tb;
     idle_cycles(1);
     drive_site(index);
     next_cycle();
+    drain();
+    idle_cycles(2 * MaxLatency);
+  endtask
+
+  // close the gate with sites in flight, then give it one open cycle before
+  // the next site
+  task automatic close_gate(int cycles);
+    clk_en = 1'b0;
+    idle_cycles(cycles);
+    clk_en = 1'b1;
+    idle_cycles(1);
+  endtask
+
+  // every case with the gate closed at random points of the stream, then one
+  // site frozen at every depth of the pipeline
+  task automatic run_gate();
+    int index = 0;
+    for (int first = 0; first < case_count; first += GroupSize) begin
+      int last;
+      last = first + GroupSize - 1 < case_count ? first + GroupSize - 1 : case_count - 1;
+      drain();
+      load_coef(first);
+      for (index = first; index <= last; index++) begin
+        if (index > first && $urandom_range(0, 5) == 0)
+          close_gate($urandom_range(1, 20));
+        else if ($urandom_range(0, 7) == 0)
+          idle_cycles($urandom_range(1, 3));
+        drive_site(index);
+        next_cycle();
+      end
+      close_gate($urandom_range(1, 20));
+    end
+
+    drain();
+    load_coef(0);
+    for (int depth = 0; depth <= MaxLatency + 1; depth++) begin
+      drive_site(depth);
+      next_cycle();
+      idle_cycles(depth);
+      close_gate($urandom_range(1, 20));
+      drain();
+    end
+    idle_cycles(2 * MaxLatency);
+  endtask
+
+  function automatic longint round_even(longint value, int bits);
+    longint quotient;
+    longint remainder;
+    longint half;
+    quotient = value >>> bits;
+    remainder = value - (quotient <<< bits);
+    half = longint'(1) <<< (bits - 1);
+    if (remainder > half || (remainder == half && quotient[0]))
+      quotient++;
+    return quotient;
+  endfunction
+
+  // Collision of a site when only mx, my and mz have nonzero coefficients.
+  // The other twelve relaxation products are then 0, whatever the site, so
+  // the change of each direction comes from the three m moments alone.
+  function automatic logic [303:0] m_collision(logic [303:0] sites, logic [239:0] coefficients);
+    longint f [19];
+    longint row [3][19];
+    longint relaxed [3];
+    longint change [19];
+    longint moment;
+    longint sum;
+    logic [303:0] result;
+
+    for (int d = 0; d < 19; d++) begin
+      f[d] = longint'($signed(sites[16*d +: 16]));
+      row[0][d] = (CY[d] * CY[d] - CZ[d] * CZ[d]) * CX[d];
+      row[1][d] = (CZ[d] * CZ[d] - CX[d] * CX[d]) * CY[d];
+      row[2][d] = (CX[d] * CX[d] - CY[d] * CY[d]) * CZ[d];
+    end
+
+    // slots 12 to 14, p = 3
+    for (int k = 0; k < 3; k++) begin
+      moment = 0;
+      for (int d = 0; d < 19; d++)
+        moment += row[k][d] * f[d];
+      relaxed[k] = round_even(longint'(coefficients[16*(12+k) +: 16]) * moment, 15);
+    end
+
+    for (int d = 0; d < 19; d++) begin
+      sum = 0;
+      for (int k = 0; k < 3; k++)
+        sum += row[k][d] * (relaxed[k] <<< 8);
+      change[d] = round_even(sum, 11);
+    end
+
+    // directions derived from conservation
+    change[1] = change[2] - (change[7] - change[8] + change[9] - change[10] + change[11] - change[12] + change[13] - change[14]);
+    change[3] = change[4] - (change[7] - change[8] - change[9] + change[10] + change[15] - change[16] + change[17] - change[18]);
+    change[5] = change[6] - (change[11] - change[12] - change[13] + change[14] + change[15] - change[16] - change[17] + change[18]);
+    change[0] = 0;
+    for (int d = 1; d < 19; d++)
+      change[0] -= change[d];
+
+    for (int d = 0; d < 19; d++) begin
+      sum = f[d] - change[d];
+      if (sum > 32767)
+        sum = 32767;
+      if (sum < -32768)
+        sum = -32768;
+      result[16*d +: 16] = sum[15:0];
+    end
+    return result;
+  endfunction
+
+  // Directed sites for the m relaxation products: random coefficients in
+  // slots 12 to 14 and 0 in the others, with full-range and extreme sites.
+  // They are placed after the vector cases and checked the same way.
+  task automatic run_relaxation();
+    int index;
+    for (int group = 0; group < DirectedGroups; group++) begin
+      logic [239:0] coefficients;
+      int first;
+      first = case_count + group * GroupSize;
+      coefficients = '0;
+      for (int k = 12; k < 15; k++)
+        coefficients[16*k +: 16] = group == 0 ? 16'hFFFF : $urandom_range(0, 65535);
+      for (int n = 0; n < GroupSize; n++) begin
+        logic [303:0] sites;
+        sites = random_sites();
+        if (n % 4 == 3)
+          for (int d = 0; d < 19; d++)
+            sites[16*d +: 16] = $urandom_range(0, 1) ? 16'h7FFF : 16'h8000;
+        vectors[first + n] = {coefficients, sites, m_collision(sites, coefficients)};
+      end
+
+      drain();
+      load_coef(first);
+      for (index = first; index < first + GroupSize; index++) begin
+        if ($urandom_range(0, 15) == 0)
+          idle_cycles($urandom_range(1, 3));
+        drive_site(index);
+        next_cycle();
+      end
+    end
     drain();
     idle_cycles(2 * MaxLatency);
   endtask
@@ -333,7 +495,7 @@ module lbm_tile_tb;
     count_line[0] = '0;
     $readmemh("tests/cases/tile_vectors_count.hex", count_line);
     case_count = count_line[0];
-    if (case_count < 1 || case_count > MaxCases) begin
+    if (case_count < 1 || case_count > MaxCases - DirectedGroups * GroupSize) begin
       report_error($sformatf("vector count %0d cannot be used", case_count));
       finish_run();
     end
@@ -353,6 +515,8 @@ module lbm_tile_tb;
     drive_idle();
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
+    held_valid = f_out_valid;
+    held_result = f_out;
     checking = 1'b1;
     idle_cycles(2 * MaxLatency);
     clk_en = 1'b1;
@@ -362,6 +526,8 @@ module lbm_tile_tb;
       "vectors": run_vectors();
       "bubbles": run_bubbles();
       "reset":   run_reset();
+      "gate":    run_gate();
+      "relaxation": run_relaxation();
       default:   report_error($sformatf("unknown test %s", test));
     endcase
     finish_run();

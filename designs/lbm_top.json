@@ -65,7 +65,8 @@
       "+test=commands +seed=4",
       "+test=reset_core +seed=5",
       "+test=reset_apb +seed=6",
-      "+test=handshake +seed=7"
+      "+test=handshake +seed=7",
+      "+test=tile_vectors +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -523,12 +523,12 @@ module lbm_tile_tb;
     idle_cycles(1);
 
     case (test)
-      "vectors": run_vectors();
-      "bubbles": run_bubbles();
-      "reset":   run_reset();
-      "gate":    run_gate();
+      "vectors":    run_vectors();
+      "bubbles":    run_bubbles();
+      "reset":      run_reset();
+      "gate":       run_gate();
       "relaxation": run_relaxation();
-      default:   report_error($sformatf("unknown test %s", test));
+      default:      report_error($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end

@@ -4,7 +4,10 @@ module lbm_top_tb;
 
   localparam int Beats = 2432;
   localparam int Slots = 15;
-  localparam int Scenarios = 4;
+  localparam int FileScenarios = 4;
+  localparam int Scenarios = 5;
+  localparam int GroupSize = 256;
+  localparam int MaxTileCases = 4096;
   localparam real PclkPeriod = 10.0;
   localparam real ResetMinimum = 40.0;
   localparam real WatchdogNs = 60000.0;
@@ -24,6 +27,11 @@ module lbm_top_tb;
   localparam int Extreme = 1;
   localparam int Flow = 2;
   localparam int Zero = 3;
+  localparam int TileCases = 4;
+
+  localparam int CX [19] = '{0, 1, -1, 0, 0, 0, 0, 1, -1, 1, -1, 1, -1, 1, -1, 0, 0, 0, 0};
+  localparam int CY [19] = '{0, 0, 0, 1, -1, 0, 0, 1, -1, -1, 1, 0, 0, 0, 0, 1, -1, 1, -1};
+  localparam int CZ [19] = '{0, 0, 0, 0, 0, 1, -1, 0, 0, 0, 0, 1, -1, -1, 1, 1, -1, -1, 1};
 
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrControl = 12'h004;
@@ -94,7 +102,7 @@ module lbm_top_tb;
   );
 
   // scenario files
-  string        scenario_names [Scenarios] = '{"small", "extreme", "flow", "zero"};
+  string        scenario_names [Scenarios] = '{"small", "extreme", "flow", "zero", "tile vectors"};
   logic [255:0] load_beats [Scenarios * Beats];
   logic [255:0] result_beats [Scenarios * Beats];
   logic [15:0]  coef_slots [Scenarios * Slots];
@@ -737,20 +745,21 @@ module lbm_top_tb;
     identify();
 
     case (test)
-      "workload":   run_workload();
-      "overlap":    run_overlap();
-      "registers":  run_registers();
-      "commands":   run_commands();
-      "reset_core": run_reset_core();
-      "reset_apb":  run_reset_apb();
-      "handshake":  run_handshake();
-      default:      report_error($sformatf("unknown test %s", test));
+      "workload":     run_workload();
+      "overlap":      run_overlap();
+      "registers":    run_registers();
+      "commands":     run_commands();
+      "reset_core":   run_reset_core();
+      "reset_apb":    run_reset_apb();
+      "handshake":    run_handshake();
+      "tile_vectors": run_tile_vectors();
+      default:        report_error($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
 
   task automatic read_scenarios();
-    for (int scenario = 0; scenario < Scenarios; scenario++) begin
+    for (int scenario = 0; scenario < FileScenarios; scenario++) begin
       string prefix;
       prefix = {"tests/cases/top_", scenario_names[scenario]};
       load_beats[(scenario + 1) * Beats - 1] = '1;
@@ -1131,6 +1140,22 @@ module lbm_top_tb;
     check_status("after the run under the APB reset");
     check_registers("after the run under the APB reset");
 
+    // mid-run, with an unload written while the run goes on: the core takes
+    // the unload only when the run has ended, and done waits for its last beat
+    load(Small, 0, "small load for the second run");
+    configure(Small, step_counts[Small]);
+    start_pending = 1'b1;
+    write_register(AddrControl, CommandStart, 1'b0);
+    wait_tready(1'b0, "second run start");
+    wait_clk(200);
+    apb_reset_pulse(ResetMinimum);
+    arm_sink(Small, 1'b1, 0);
+    issue(CommandUnload, "unload behind the run");
+    if (ready_previous)
+      report_error("run ended before the unload behind it was written");
+    wait_command("unload behind the run", 1, 800, -1, status);
+    finish_command("unload behind the run", 0);
+
     // mid-unload: it goes on to its end, and start is refused while it shows
     arm_sink(Small, 1'b1, 30);
     issue(CommandUnload, "unload under the APB reset");
@@ -1223,6 +1248,94 @@ module lbm_top_tb;
     expect_current = !expect_current;
     wait_ready("zero load after both resets", 64);
     unload(Zero, 1'b0, 0, "zero unload after both resets");
+  endtask
+
+  // tile vectors: {coef, f_in, f_out expected}
+  logic [847:0] tile_vectors [MaxTileCases];
+  logic [31:0]  tile_count_line [1];
+
+  // site x of address a holds case (a + 32 x) mod 256 of its group, so every
+  // tile meets every case of the group twice
+  function automatic int site_case(int group, int x, int address);
+    return group * GroupSize + (address + 32 * x) % GroupSize;
+  endfunction
+
+  // the load places each direction where its site will pull it from
+  function automatic void build_tile_load(int group);
+    for (int address = 0; address < 256; address++)
+      for (int d = 0; d < 19; d++) begin
+        int home;
+        int word;
+        logic [127:0] lanes;
+        home = 16 * ((address / 16 + CZ[d] + 16) % 16) + (address % 16 + CY[d] + 16) % 16;
+        for (int x = 0; x < 8; x++)
+          lanes[16*x +: 16] = tile_vectors[site_case(group, (x + CX[d] + 8) % 8, home)][304 + 16*d +: 16];
+        word = 19 * address + d;
+        load_beats[TileCases * Beats + word / 2][128 * (word % 2) +: 128] = lanes;
+      end
+  endfunction
+
+  function automatic void build_tile_result(int group);
+    for (int address = 0; address < 256; address++)
+      for (int d = 0; d < 19; d++) begin
+        int word;
+        logic [127:0] lanes;
+        for (int x = 0; x < 8; x++)
+          lanes[16*x +: 16] = tile_vectors[site_case(group, x, address)][16*d +: 16];
+        word = 19 * address + d;
+        result_beats[TileCases * Beats + word / 2][128 * (word % 2) +: 128] = lanes;
+      end
+    for (int slot = 0; slot < Slots; slot++)
+      coef_slots[TileCases * Slots + slot] = tile_vectors[group * GroupSize][608 + 16*slot +: 16];
+  endfunction
+
+  // Every group of the tile vectors as one timestep of the subsystem. The
+  // result of each group is unloaded while the next group is loaded beside it.
+  task automatic run_tile_vectors();
+    logic [31:0] status;
+    int groups;
+    int window;
+
+    tile_count_line[0] = '0;
+    $readmemh("tests/cases/tile_vectors_count.hex", tile_count_line);
+    groups = tile_count_line[0] / GroupSize;
+    if (groups < 1 || groups * GroupSize > MaxTileCases || tile_count_line[0] % GroupSize != 0) begin
+      report_error($sformatf("tile vector count %0d cannot be used", tile_count_line[0]));
+      return;
+    end
+    tile_vectors[groups * GroupSize - 1] = '1;
+    $readmemh("tests/cases/tile_vectors.hex", tile_vectors);
+    if (tile_vectors[groups * GroupSize - 1] === '1) begin
+      report_error("tile vector file is shorter than its count");
+      return;
+    end
+
+    build_tile_load(0);
+    build_tile_result(0);
+    configure(TileCases, 1);
+    load(TileCases, 0, "tile vectors load");
+    for (int group = 0; group < groups; group++) begin
+      run(1, $sformatf("tile vectors group %0d", group), 1'b0, window);
+      arm_sink(TileCases, 1'b1, 0);
+      issue(CommandUnload, $sformatf("tile vectors group %0d unload", group));
+      if (group + 1 < groups) begin
+        wait_unload_beat(64, "tile vectors unload");
+        build_tile_load(group + 1);
+        arm_source(TileCases, 0);
+        wait_load("tile vectors load beside the unload");
+      end
+      wait_command("tile vectors unload", 1, 2000, -1, status);
+      expect_done = 1'b1;
+      completed_value = 0;
+      check_register(AddrCompleted, 32'h0);
+      if (group + 1 < groups) begin
+        expect_current = !expect_current;
+        wait_ready("tile vectors load beside the unload", 64);
+        build_tile_result(group + 1);
+        configure(TileCases, 1);
+      end
+      check_status($sformatf("tile vectors group %0d", group));
+    end
   endtask
 
 endmodule

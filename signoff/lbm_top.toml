@@ -23,3 +23,9 @@ name = "lbm_tile"
 lef = "build/lbm_tile/abstract/lbm_tile.lef"
 gds = "build/lbm_tile/final.gds"
 lib = { slow = "build/lbm_tile/abstract/lbm_tile_SS.lib", typical = "build/lbm_tile/abstract/lbm_tile_TT.lib", fast = "build/lbm_tile/abstract/lbm_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flip-flops are swapped in after the floorplan and chained after the first global placement"

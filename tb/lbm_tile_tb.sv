@@ -7,7 +7,12 @@ module lbm_tile_tb;
   localparam int GroupSize = 256;
   localparam int MaxLatency = 14;
   localparam int MaxErrors = 10;
-  localparam int DirectedGroups = 8;
+  localparam int DirectedGroups = 12;
+  localparam int NearTieGroups = 4;
+
+  // coefficient slots that the bench's own collision relaxes, with p of each
+  localparam int BenchSlots [5] = '{5, 7, 12, 13, 14};
+  localparam int BenchShifts [5] = '{5, 3, 3, 3, 3};
 
   localparam int CX [19] = '{0, 1, -1, 0, 0, 0, 0, 1, -1, 1, -1, 1, -1, 1, -1, 0, 0, 0, 0};
   localparam int CY [19] = '{0, 0, 0, 1, -1, 0, 0, 1, -1, -1, 1, 0, 0, 0, 0, 1, -1, 1, -1};
@@ -374,37 +379,58 @@ module lbm_tile_tb;
     return quotient;
   endfunction
 
-  // Collision of a site when only mx, my and mz have nonzero coefficients.
-  // The other twelve relaxation products are then 0, whatever the site, so
-  // the change of each direction comes from the three m moments alone.
-  function automatic logic [303:0] m_collision(logic [303:0] sites, logic [239:0] coefficients);
+  // Collision of a site whose coefficients are 0 outside slots 5 (pxx3), 7
+  // (pww) and 12 to 14 (mx, my, mz). The other relaxation products are then 0
+  // whatever the site, so only these five deviations change it.
+  function automatic logic [303:0] partial_collision(logic [303:0] sites, logic [239:0] coefficients);
     longint f [19];
-    longint row [3][19];
-    longint relaxed [3];
+    longint row [5][19];
+    longint deviation [5];
+    longint relaxed [5];
     longint change [19];
-    longint moment;
+    longint jx;
+    longint jy;
+    longint jz;
+    longint square_x;
+    longint square_y;
+    longint square_z;
     longint sum;
     logic [303:0] result;
 
+    // moments
+    jx = 0;
+    jy = 0;
+    jz = 0;
+    for (int k = 0; k < 5; k++)
+      deviation[k] = 0;
     for (int d = 0; d < 19; d++) begin
       f[d] = longint'($signed(sites[16*d +: 16]));
-      row[0][d] = (CY[d] * CY[d] - CZ[d] * CZ[d]) * CX[d];
-      row[1][d] = (CZ[d] * CZ[d] - CX[d] * CX[d]) * CY[d];
-      row[2][d] = (CX[d] * CX[d] - CY[d] * CY[d]) * CZ[d];
+      row[0][d] = 3 * CX[d] * CX[d] - (CX[d] * CX[d] + CY[d] * CY[d] + CZ[d] * CZ[d]);
+      row[1][d] = CY[d] * CY[d] - CZ[d] * CZ[d];
+      row[2][d] = (CY[d] * CY[d] - CZ[d] * CZ[d]) * CX[d];
+      row[3][d] = (CZ[d] * CZ[d] - CX[d] * CX[d]) * CY[d];
+      row[4][d] = (CX[d] * CX[d] - CY[d] * CY[d]) * CZ[d];
+      jx += CX[d] * f[d];
+      jy += CY[d] * f[d];
+      jz += CZ[d] * f[d];
+      for (int k = 0; k < 5; k++)
+        deviation[k] += row[k][d] * f[d];
     end
 
-    // slots 12 to 14, p = 3
-    for (int k = 0; k < 3; k++) begin
-      moment = 0;
-      for (int d = 0; d < 19; d++)
-        moment += row[k][d] * f[d];
-      relaxed[k] = round_even(longint'(coefficients[16*(12+k) +: 16]) * moment, 15);
-    end
+    // equilibrium
+    square_x = round_even(jx * jx, 14);
+    square_y = round_even(jy * jy, 14);
+    square_z = round_even(jz * jz, 14);
+    deviation[0] -= 2 * square_x - square_y - square_z;
+    deviation[1] -= square_y - square_z;
 
+    // relaxation and inverse transform
+    for (int k = 0; k < 5; k++)
+      relaxed[k] = round_even(longint'(coefficients[16*BenchSlots[k] +: 16]) * deviation[k], 15);
     for (int d = 0; d < 19; d++) begin
       sum = 0;
-      for (int k = 0; k < 3; k++)
-        sum += row[k][d] * (relaxed[k] <<< 8);
+      for (int k = 0; k < 5; k++)
+        sum += row[k][d] * (relaxed[k] <<< (11 - BenchShifts[k]));
       change[d] = round_even(sum, 11);
     end
 
@@ -416,6 +442,7 @@ module lbm_tile_tb;
     for (int d = 1; d < 19; d++)
       change[0] -= change[d];
 
+    // update with saturation
     for (int d = 0; d < 19; d++) begin
       sum = f[d] - change[d];
       if (sum > 32767)
@@ -427,25 +454,77 @@ module lbm_tile_tb;
     return result;
   endfunction
 
-  // Directed sites for the m relaxation products: random coefficients in
-  // slots 12 to 14 and 0 in the others, with full-range and extreme sites.
-  // They are placed after the vector cases and checked the same way.
+  // Momenta up to 30000 whose square leaves exactly 2^13 + 2^b in its low 15
+  // bits, so that bit b alone decides the rounding at 14 bits, listed by b / 2.
+  // No square leaves such a remainder with b odd.
+  int near_ties [6][$];
+
+  function automatic void find_near_ties();
+    for (int j = 1; j <= 30000; j++) begin
+      int low;
+      low = (j * j) % 32768;
+      if (low > 8192 && low < 16384 && $onehot(low - 8192) && $clog2(low - 8192) % 2 == 0)
+        near_ties[$clog2(low - 8192) / 2].push_back(j);
+    end
+  endfunction
+
+  // small random distributions, with directions 1, 3 and 5 set so that each
+  // momentum component is a near tie of a random b
+  function automatic logic [303:0] near_tie_site();
+    int f [19];
+    int target [3];
+    int momentum [3];
+    logic [303:0] sites;
+    for (int axis = 0; axis < 3; axis++) begin
+      int b;
+      b = $urandom_range(0, 5);
+      target[axis] = near_ties[b][$urandom_range(0, near_ties[b].size() - 1)];
+      if ($urandom_range(0, 1))
+        target[axis] = -target[axis];
+      momentum[axis] = 0;
+    end
+    for (int d = 0; d < 19; d++) begin
+      f[d] = int'($urandom_range(0, 512)) - 256;
+      momentum[0] += CX[d] * f[d];
+      momentum[1] += CY[d] * f[d];
+      momentum[2] += CZ[d] * f[d];
+    end
+    f[1] += target[0] - momentum[0];
+    f[3] += target[1] - momentum[1];
+    f[5] += target[2] - momentum[2];
+    for (int d = 0; d < 19; d++)
+      sites[16*d +: 16] = f[d][15:0];
+    return sites;
+  endfunction
+
+  // Directed sites placed after the vector cases and checked the same way.
+  // The first groups take full-range and extreme sites with random
+  // coefficients for mx, my and mz. The last groups take near ties of the
+  // momentum squares with random coefficients for pxx3, pww and the m slots.
   task automatic run_relaxation();
     int index;
+    find_near_ties();
     for (int group = 0; group < DirectedGroups; group++) begin
       logic [239:0] coefficients;
+      bit near;
       int first;
       first = case_count + group * GroupSize;
+      near = group >= DirectedGroups - NearTieGroups;
       coefficients = '0;
-      for (int k = 12; k < 15; k++)
-        coefficients[16*k +: 16] = group == 0 ? 16'hFFFF : $urandom_range(0, 65535);
+      for (int k = 0; k < 5; k++)
+        if (near || BenchSlots[k] >= 12)
+          coefficients[16*BenchSlots[k] +: 16] = group == 0 || group == DirectedGroups - NearTieGroups ? 16'hFFFF : $urandom_range(0, 65535);
       for (int n = 0; n < GroupSize; n++) begin
         logic [303:0] sites;
-        sites = random_sites();
-        if (n % 4 == 3)
-          for (int d = 0; d < 19; d++)
-            sites[16*d +: 16] = $urandom_range(0, 1) ? 16'h7FFF : 16'h8000;
-        vectors[first + n] = {coefficients, sites, m_collision(sites, coefficients)};
+        if (near) begin
+          sites = near_tie_site();
+        end else begin
+          sites = random_sites();
+          if (n % 4 == 3)
+            for (int d = 0; d < 19; d++)
+              sites[16*d +: 16] = $urandom_range(0, 1) ? 16'h7FFF : 16'h8000;
+        end
+        vectors[first + n] = {coefficients, sites, partial_collision(sites, coefficients)};
       end
 
       drain();

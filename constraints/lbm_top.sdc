@@ -42,6 +42,21 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# Before the tree is built the clock net has no buffers, and its slew of
+# about 25 ns at the macros' clock pins sends the timing views of the tiles
+# and SRAMs far off their tables (-950 ps of hold at every tile output). The
+# layout stages before the tree give those pins the slew of a built tree.
+if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == lbm_tile || ref_name == fakeram_256x128" *] -filter "name == clk"]
+  foreach scene [get_scenes] {
+    # one timer lists scenes by name, the other as objects
+    if {![catch {get_name $scene} name]} {
+      set scene $name
+    }
+    set_assigned_transition -scene $scene 30.0 $macro_clocks
+  }
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]

@@ -1,6 +1,6 @@
 # continuous integration: each step is a target of its own, run in order by
 # scripts/ci.sh, which goes on after a failure and prints the totals
-CI_STEPS ?= ci-lock ci-model ci-docs ci-bench-lbm_tile ci-bench-lbm_top ci-flow ci-early-lbm_tile ci-early-lbm_top
+CI_STEPS ?= ci-lock ci-model ci-docs ci-bench-lbm_tile ci-bench-lbm_top ci-flow ci-early-lbm_tile ci-early-lbm_top equiv-lbm_tile equiv-lbm_top scan-shift-lbm_tile scan-shift-lbm_top
 CI_CHECKS ?= lock,design,bench
 
 .PHONY: ci $(CI_STEPS)

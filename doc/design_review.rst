@@ -5,8 +5,7 @@ The plan was reviewed against the requirements before design work began. A
 second review of the revised plan found five more faults, in the unload, the
 relaxation rounding, the load, the command acknowledge and the IR-drop
 analysis. Each row below is a fault shown by a concrete case, with the change
-made and the run that covers it. Tile
-runs belong to the tile testbench and top runs to the top testbench, both
+made and the run that covers it. Tile runs belong to the tile testbench and top runs to the top testbench, both
 named by their ``+test=`` value.
 
 First review
@@ -52,8 +51,8 @@ First review
      - high
      - The tile's gate is open while its reset is asserted, and the top
        closes it only after ``f_out_valid`` has returned to 0.
-     - tile ``reset``, top ``reset_core``, and the four-state check of
-       control outputs after reset (to be added)
+     - tile ``reset`` and ``gate``, top ``reset_core``, and the four-state
+       check of control outputs after reset (the verification document)
    * - 4
      - Load and unload used the same buffer. A load beat and an unload beat
        whose positions differ by 0, 9 or 10 modulo 19 need one single-port

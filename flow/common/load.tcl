@@ -6,6 +6,8 @@ set blocks $::env(BLOCKS)
 set corners $::env(CORNERS)
 set min_clock_layer M4
 set scan_not_last {}
+set scan_reset {}
+set scan_reset_edges {}
 source flow/$level/settings.tcl
 set_thread_count $::env(THREADS)
 

@@ -18,6 +18,8 @@ set place_density 0.70
 set scan_chains {{clk 0 11}}
 set scan_max_length 1000
 set scan_not_last {}
+set scan_reset {{rst_n 0}}
+set scan_reset_edges {clk 1}
 
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L

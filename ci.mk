@@ -1,9 +1,9 @@
 # continuous integration: each step is a target of its own, run in order by
 # scripts/ci.sh, which goes on after a failure and prints the totals
 CI_STEPS ?= ci-lock ci-model ci-docs ci-bench-lbm_tile ci-bench-lbm_top ci-flow ci-early-lbm_tile ci-early-lbm_top equiv-lbm_tile equiv-lbm_top scan-shift-lbm_tile scan-shift-lbm_top
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-lock ci-model ci-docs $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level))
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
@@ -20,8 +20,12 @@ ci-docs:
 	  $(PYTHON) -m docutils --halt=warning $$document build/doc/$$(basename $$document .rst).html || exit 1; \
 	done
 
-ci-bench-%:
-	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/$*.bench
+# pattern rules do not serve phony targets, so each level gets its own
+define ci_level
+ci-bench-$(1):
+	signoff run signoff/$(1).toml --only $$(CI_CHECKS) -j $$(THREADS) --out build/signoff/$(1).bench
 
-ci-early-%: build/%/final.def
-	signoff run signoff/$*.toml --early $< -j $(THREADS)
+ci-early-$(1): build/$(1)/final.def
+	signoff run signoff/$(1).toml --early $$< -j $$(THREADS) --out build/signoff/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))

@@ -7,10 +7,11 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {$master eq $bank_master} {
-    if {![regexp $bank_name_pattern $name -> direction buffer]} {
+    if {![regexp $bank_name_pattern $name -> scope direction buffer]} {
       error "bank $name does not match $bank_name_pattern"
     }
     lappend banks [list [scan $direction %d] $buffer $name]
+    set pair_scope([scan $direction %d]) $scope
   } elseif {$master eq $tile_master} {
     if {![regexp $tile_name_pattern $name -> lane]} {
       error "tile $name does not match $tile_name_pattern"
@@ -83,20 +84,114 @@ foreach bank $banks {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
-# rows stop at the macro halos, and the plain channels between tiles carry
-# wires only
+# rows stop at the macro halos; beside the tiles rows are kept only west of
+# the tile row and in the channels of the pairs there, so that the plain
+# channels carry wires only and no logic drifts east of the data flow
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-set tile_spans {}
-foreach tile $lanes {
-  set box [[$block findInst [lindex $tile 1]] getBBox]
-  lappend tile_spans [list [$box xMin] [$box xMax] [$box yMax]]
+set tile_row_west [[$block findInst [lindex $lanes 0 1]] getBBox]
+set tile_row_west [$tile_row_west xMin]
+set tile_row_top [ord::microns_to_dbu $tile_top]
+set notch_south [ord::microns_to_dbu $notch_y]
+set data_east 0
+set south_channels {}
+foreach bank $banks {
+  set box [[$block findInst [lindex $bank 2]] getBBox]
+  set data_east [expr {max($data_east, [$box xMax])}]
+  if {[$box yMax] <= $notch_south} {
+    lappend south_channels [expr {[lindex $bank 1] eq "a" ? [$box xMax] : [$box xMin]}]
+  }
 }
+set south_channels [lsort -integer $south_channels]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  foreach west [lrange $tile_spans 0 end-1] east [lrange $tile_spans 1 end] {
-    if {[$box xMin] >= [lindex $west 1] && [$box xMax] <= [lindex $east 0] && [$box yMax] <= [lindex $west 2]} {
+  if {[$box xMax] <= $tile_row_west} continue
+  if {[$box yMin] >= $tile_row_top} {
+    if {[$box yMax] <= $notch_south && [$box xMin] >= $data_east} {
       odb::dbRow_destroy $row
-      break
+    }
+    continue
+  }
+  set keep 0
+  foreach {west east} $south_channels {
+    if {[$box xMin] >= $west && [$box xMax] <= $east} {
+      set keep 1
     }
   }
+  if {!$keep} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Logic is kept near its macros by inclusive regions, which must not
+# overlap: each pair's registers and select logic in the channel between its
+# banks, the R1 registers of a tile in the lower half of the strip above it,
+# and the W0 registers of a column in the upper half of the strip below it
+# (of the pair beside the tile row in the lower half above it). The scan swap
+# after the floorplan recreates every flop under its old name, which drops it
+# from its group, so each new instance rejoins by name.
+proc keep_in {name box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  return [odb::dbGroup_create $region $name]
+}
+proc rejoin {command code inst operation} {
+  if {$code == 0 && [info exists ::member([$inst getName])]} {
+    $::member([$inst getName]) addInst $inst
+  }
+}
+trace add execution odb::dbInst_create leave rejoin
+
+set strip_south [ord::microns_to_dbu [expr {$tile_top + [lindex $macro_halo 1]}]]
+foreach bank $banks {
+  lassign $bank direction buffer name
+  set box [[$block findInst $name] getBBox]
+  set pair_box($direction,$buffer) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set strip_north [ord::microns_to_dbu $lower_y]
+set strip_middle [expr {($strip_south + $strip_north) / 2}]
+foreach direction [array names pair_scope] {
+  lassign $pair_box($direction,a) pair_west south channel_west north
+  lassign $pair_box($direction,b) channel_east - pair_east
+  set group(pair,$direction) [keep_in pair_$direction [list $channel_west $south $channel_east $north]]
+  set column [expr {$direction / 2}]
+  if {$column >= $bank_columns} {
+    set group(write,$direction) [keep_in write_$direction [list $pair_west $strip_south $pair_east $strip_middle]]
+  } elseif {$direction % 2 == 0} {
+    set group(write,$direction) [keep_in write_column_$column [list $pair_west $strip_middle $pair_east $strip_north]]
+  }
+}
+foreach direction [array names pair_scope] {
+  if {![info exists group(write,$direction)]} {
+    set group(write,$direction) $group(write,[expr {$direction - 1}])
+  }
+}
+foreach tile $lanes {
+  lassign $tile lane name
+  set box [[$block findInst $name] getBBox]
+  set group(input,$lane) [keep_in input_$lane [list \
+    [expr {[$box xMin] - [ord::microns_to_dbu $tile_channel]}] $strip_south \
+    [$box xMax] $strip_middle]]
+}
+
+set input_width [llength [lsearch -all [lmap pin [$tile_size getMTerms] {$pin getName}] {f_in\[*}]]
+set word_width [llength [lsearch -all [lmap pin [$bank_size getMTerms] {$pin getName}] {rd_out\[*}]]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp $tile_input_pattern $name -> bit]} {
+    set key input,[expr {$bit / $input_width}]
+  } elseif {[regexp $write_data_pattern $name -> bit]} {
+    set key write,[expr {$bit / $word_width}]
+  } elseif {[regexp $bank_name_pattern $name]} {
+    continue
+  } elseif {[regexp {pair\D*(\d+)} $name -> direction] && [info exists pair_scope($direction)]
+            && [string first $pair_scope($direction). $name] == 0} {
+    set key pair,$direction
+  } else {
+    continue
+  }
+  if {[lindex [split $key ,] 0] ni $placement_regions} continue
+  $group($key) addInst $inst
+  set member($name) $group($key)
 }

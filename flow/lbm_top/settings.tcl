@@ -15,9 +15,17 @@ set pair_channel 14.0
 set bank_row_gap 1.08
 set tile_channel 12.0
 
-# direction and buffer of a bank, and lane of a tile, from the instance name
-set bank_name_pattern {pair\D*(\d+)\D.*bank_([ab])}
+# a bank's pair (the scope of its logic), direction and buffer, and a tile's
+# lane, from the instance names
+set bank_name_pattern {^(.*pair\D*(\d+)\D*?)\.u_bank_([ab])}
 set tile_name_pattern {tile\D*(\d+)}
+
+# kinds of logic kept near their macros: pair, input, write
+set placement_regions {pair}
+
+# transport registers by bit of the tile inputs and of the write data
+set tile_input_pattern {^u_feeder\.tile_input\\?\[(\d+)\\?\]}
+set write_data_pattern {^u_feeder\.write_data\\?\[(\d+)\\?\]}
 
 set macro_halo {1.08 0.54}
 set tap_distance 25

@@ -7,3 +7,6 @@ EQUIV = eqcheck
 
 # repair after detailed routing, sourced by the route stage
 ROUTE_REPAIR = tools/route_repair.tcl
+
+# GDS from the routed database, sourced by the GDS stage
+GDS_WRITER = tools/write_gds.tcl

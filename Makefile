@@ -39,18 +39,21 @@ cts_SCRIPTS := $(common_SCRIPTS) flow/common/cts.tcl
 grt_SCRIPTS := $(common_SCRIPTS) flow/common/grt.tcl
 route_SCRIPTS := $(common_SCRIPTS) flow/common/route.tcl
 abstract_SCRIPTS := $(common_SCRIPTS) flow/common/abstract.tcl
+gds_SCRIPTS := $(common_SCRIPTS) flow/common/gds.tcl $(GDS_WRITER)
 
-stamps := $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),build/$(level)/$($(stage)_FILE).stamp) build/$(level)/abstract.stamp)
+stamps := $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),build/$(level)/$($(stage)_FILE).stamp) build/$(level)/abstract.stamp build/$(level)/gds.stamp)
 databases := $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),build/$(level)/$($(stage)_FILE).odb))
 .SECONDARY: $(stamps) $(databases) $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
 
 level_files = $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc
 block_stamps = $(foreach block,$($(1)_BLOCKS),build/$(block)/abstract.stamp)
 block_views = $(foreach block,$($(1)_BLOCKS),build/$(block)/abstract/$(block).lef)
+last_stamp = build/$(1)/$($($(1)_LAST)_FILE).stamp
 
-.PHONY: all FORCE abstract ci-flow
+.PHONY: all FORCE abstract gds ci-flow
 all: $(foreach level,$(LEVELS),build/$(level)/final.def) abstract
 abstract: build/lbm_tile/abstract/lbm_tile.lef
+gds: $(foreach level,$(LEVELS),build/$(level)/final.gds)
 
 # stamps
 build/%/1_synth.stamp: FORCE
@@ -73,6 +76,9 @@ build/%/6_route.stamp: build/%/5_grt.stamp FORCE
 
 build/%/abstract.stamp: build/%/$$($$(ABSTRACT_SOURCE)_FILE).stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $(ABSTRACT_SOURCE)" $< $(abstract_SCRIPTS) $(call level_files,$*)
+
+build/%/gds.stamp: $$(call last_stamp,$$*) $$(foreach block,$$($$*_BLOCKS),build/$$(block)/gds.stamp) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $($*_LAST)" $(filter %.stamp,$^) $(gds_SCRIPTS) $(call level_files,$*)
 
 # stages
 layout_env = LEVEL=$(1) BLOCKS="$($(1)_BLOCKS)" SDC=constraints/$(1).sdc THREADS=$(THREADS)
@@ -126,10 +132,16 @@ build/%/final.def: build/%/$$($$($$*_LAST)_FILE).stamp | build/%/$$($$($$*_LAST)
 	cp build/$*/$($($*_LAST)_FILE).odb build/$*/final.odb
 	cp build/$*/$($($*_LAST)_FILE).def $@
 
+# GDS of the latest stage, with the cells', macros' and blocks' own layouts
+build/%/final.gds: build/%/gds.stamp | build/%/final.def $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final.gds)
+	$(call layout_env,$*) CORNERS=SS INPUT_DB=build/$*/final.odb OUTPUT=$@ GDS_WRITER=$(GDS_WRITER) \
+	  $(PNR) flow/common/gds.tcl 2>&1 | tee build/$*/final_gds.log
+
 # one level up to one stage: make place-lbm_tile
 $(foreach level,$(LEVELS),$(foreach stage,synth,$(eval $(stage)-$(level): build/$(level)/1_synth.v)))
 $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(stage)-$(level): build/$(level)/$($(stage)_FILE).odb)))
-.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)))
+$(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/final.gds))
+.PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) gds,$(stage)-$(level)))
 
 # Checks of the placed design, at SS in the functional mode. OpenROAD times
 # the DEF as sign-off does, because the router's own timer reads some

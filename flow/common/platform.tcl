@@ -25,6 +25,14 @@ proc corner_libs {corner} {
 proc macro_lib {name} { return $::platform_dir/lib/NLDM/$name.lib }
 proc macro_lef {name} { return $::platform_dir/lef/$name.lef }
 
+# layouts and the layer map of the GDS
+set layer_technology $platform_dir/KLayout/asap7.lyt
+set cell_layouts {}
+foreach vt {R L SL} {
+  lappend cell_layouts $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+proc macro_gds {name} { return $::platform_dir/gds/$name.gds }
+
 # cells that synthesis and repair must not use: weak drives, flops and
 # latches without a scan twin, scan flops and clock gates (the flow places
 # its own)

@@ -162,6 +162,29 @@ ci-flow: $(foreach level,$(LEVELS),check-flow-$(level) check-floorplan-$(level))
 early-%: build/%/final.def
 	signoff run signoff/$*.toml --early $<
 
+# Sign-off of every level from its GDS, tile first, then the project's own
+# checks. Every step runs even after one has failed, and the target fails at
+# the end if any did. ECOs add their names to ECOS, each with a gds-<name>
+# target and signoff/<name>.toml.
+ECOS ?=
+POWER_CHECKS ?= $(if $(wildcard flow/power.mk),$(foreach level,$(LEVELS),vt-report-$(level)) flat-timing)
+SIGNOFF_STEPS = $(foreach design,$(LEVELS) $(ECOS),gds-$(design) signoff-$(design)) $(CHECK_TARGETS) $(POWER_CHECKS)
+
+signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*
+
+# ci.mk declares its steps phony, and make looks up no pattern rule for a
+# phony target, so the steps run in a make of their own without that list.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory CI_STEPS= $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 # a picture of the latest layout
 picture-%: build/%/final.def
 	LEVEL=$* INPUT_DEF=$< OUTPUT=$(CURDIR)/build/$*/$*.png RESOLUTION=$(if $(filter lbm_tile,$*),0.1,0.5) \

@@ -90,42 +90,46 @@ Each home address passes the stages below, one cycle each.
 ======== =========================================================== ===============
 Cycle    Work                                                        Place
 ======== =========================================================== ===============
-A        address counter, 19 read addresses from constant offsets,   controller and
-         registered                                                  bank pairs
+A        address counter, registered                                 controller
+A1       request register, 19 read addresses from constant offsets,  bank pair
+         registered
 S        address at the SRAM, sampled at the end of the cycle        bank pair
 R0       SRAM data 218 ps after the clock, buffer select, select     bank pair
          register
 R1       lane rotation (wiring), transport register                  transport strip
 T0 to TL tile, from input register to output register                tile
-W0       transport register, load data select                        transport strip
-W1       write register, drives the write data of both banks of the  bank pair
+W0       result register, at the tile's east edge                    transport strip
+W1       transport register, load data select                        transport strip
+W2       write register, drives the write data of both banks of the  bank pair
          pair
-W2       SRAM write, with ``ce`` and ``we`` on the write buffer's    bank pair
+W3       SRAM write, with ``ce`` and ``we`` on the write buffer's    bank pair
          bank only
 ======== =========================================================== ===============
 
 R0 is the tightest of the top's stages. Of the 680 ps period the SRAM access
 takes 218 ps and the setup uncertainty 20 ps, which leaves about 440 ps, less
 the register's setup time, for the buffer select and the wire within the
-pair's channel. R1 has nearly the whole period for the wire from the bank
-pair to the transport strip. A farther floorplan can add one transport stage
-each way.
+pair's channel. Every other stage is a register-to-register hop of at most
+about 500 um with little logic. The controller's requests reach the 19 pairs
+through a request register in each pair (A1). The tile's outputs are weak
+drivers, so their first register (W0) stands at the tile's east edge, and
+W1 carries the results along the strip to the pair's column.
 
-The last write of a timestep is made ``L + 7`` cycles after the cycle A of
+The last write of a timestep is made ``L + 9`` cycles after the cycle A of
 its address, where ``L`` is the tile latency. The cycle A of the next
-timestep's first address can coincide with that write, because its read is
-sampled one cycle later. With eight tiles a timestep takes
-``262 + L`` cycles.
+timestep's first address can come one cycle before that write, because its
+read is sampled two cycles later. With eight tiles a timestep takes
+``263 + L`` cycles.
 
 With four tiles, tile ``t`` takes lane ``t`` in the first cycle of each
 address and lane ``t + 4`` in the second. The read address advances every
 second cycle, the select register holds its word for two cycles, and the
 write register assembles the word over two cycles and writes it once. A
-timestep takes ``518 + L`` cycles.
+timestep takes ``519 + L`` cycles.
 
 The target is a fill of at most 28 cycles beyond ``2048 / N_TILES``, that is,
 at most 540 cycles a timestep with four tiles and 284 with eight. At ``L`` of
-14 either count leaves eight cycles for added transport stages. The top
+14 either count leaves seven cycles for added transport stages. The top
 testbench measures the timestep length in a sustained run.
 
 Tile pipeline
@@ -176,10 +180,13 @@ registered at the port in the port strip and carried to and from the
 transport strip by further register stages, because the farthest banks are
 more than 500 um from the west edge.
 
-A load writes the buffer that is not current. At W0 the load data select puts
-the two words of a beat on the write paths of their banks, and W1 and W2
-follow as in a timestep. The write path takes a beat every cycle, so
-``s_axis_tready`` never falls within a load. After the last beat it stays low
+A load writes the buffer that is not current. At W1 the load data select puts
+the two words of a beat on the write paths of their banks, and W2 and W3
+follow as in a timestep. The beat's write request leaves the stream load one
+stage ahead of its data, because it passes the controller's write register
+and the pair's request register where the data passes W1 alone. The write
+path takes a beat every cycle, so ``s_axis_tready`` never falls within a
+load. After the last beat it stays low
 until the loaded buffer has become current, so that a second load cannot
 overwrite a sub-block that is still waiting.
 
@@ -190,9 +197,17 @@ FIFO entry, spends one on each read, and gets it back when a beat is taken at
 the port. The FIFO must be at least as deep as the round trip, which is the
 number of cycles from a read's cycle A to its FIFO write plus the number from
 a handshake at the port to the returned credit at the issuer. The read takes
-A, S, R0, R1, two register stages to the port strip and the FIFO write, and
+A, A1, S, R0, the group register, the gather register and the FIFO write, and
 the credit takes the beat at the port and the credit register, so the round
-trip is nine cycles. The FIFO holds nine beats, its output register included.
+trip is nine cycles.
+
+The read data is gathered along the bank rows. The lower row holds the even
+directions and the upper row the odd ones, and each row is cut into a west
+and an east group, with direction 18 a group of its own. The two words of a
+beat are consecutive directions, so they never fall in one group. Each pair
+tags its word as the beat's low or high word, and each group register takes
+the OR of its tagged words with one bit for the half. The gather register in
+the port strip then ORs the five groups into the two halves of the beat. The FIFO holds nine beats, its output register included.
 It keeps one beat a cycle and loses no beat when ``m_axis_tready`` falls.
 
 Load and unload can run together, because they use different buffers and so

@@ -5,7 +5,7 @@ module lbm_feeder #(
   input  logic                      rst_n,
   input  logic [18:0][127:0]        bank_data,
   input  logic                      feed_valid,
-  input  logic                      feed_phase,
+  input  logic                      read_phase,
   output logic [N_TILES-1:0][303:0] tile_input,
   output logic [N_TILES-1:0]        tile_input_valid,
   input  logic [N_TILES-1:0][303:0] tile_result,
@@ -17,14 +17,24 @@ module lbm_feeder #(
 
   localparam int DIRECTION_X [19] = '{0, 1, -1, 0, 0, 0, 0, 1, -1, 1, -1, 1, -1, 1, -1, 0, 0, 0, 0};
 
+  logic [N_TILES-1:0][303:0] result;
+
   // R1 transport registers
+  // Each direction of each tile has its own copy of the phase, so that no
+  // select net spans the strip.
   for (genvar tile = 0; tile < N_TILES; tile++) begin : g_tile
     for (genvar direction = 0; direction < 19; direction++) begin : g_direction
       localparam int FIRST = (tile - DIRECTION_X[direction] + 8) % 8;
       localparam int SECOND = (tile + 4 - DIRECTION_X[direction] + 8) % 8;
 
+      logic phase;
+
       always_ff @(posedge clk) begin
-        if (N_TILES == 4 && feed_phase)
+        phase <= read_phase;
+      end
+
+      always_ff @(posedge clk) begin
+        if (N_TILES == 4 && phase)
           tile_input[tile][16*direction +: 16] <= bank_data[direction][16*SECOND +: 16];
         else
           tile_input[tile][16*direction +: 16] <= bank_data[direction][16*FIRST +: 16];
@@ -37,11 +47,16 @@ module lbm_feeder #(
       else
         tile_input_valid[tile] <= feed_valid;
     end
+
+    // W0 result registers, at the tile's east edge
+    always_ff @(posedge clk) begin
+      result[tile] <= tile_result[tile];
+    end
   end
 
-  // W0 transport registers and load data select
+  // W1 transport registers and load data select
   // Each bank copies the run mode one cycle late. Results and load beats
-  // reach W0 at least three cycles after the mode changes.
+  // reach W1 at least three cycles after the mode changes.
   for (genvar direction = 0; direction < 19; direction++) begin : g_write
     logic run_mode;
 
@@ -52,7 +67,7 @@ module lbm_feeder #(
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
       always_ff @(posedge clk) begin
         if (run_mode)
-          write_data[direction][16*lane +: 16] <= tile_result[lane % N_TILES][16*direction +: 16];
+          write_data[direction][16*lane +: 16] <= result[lane % N_TILES][16*direction +: 16];
         else if (load_position[direction])
           write_data[direction][16*lane +: 16] <= load_data[16*lane +: 16];
         else

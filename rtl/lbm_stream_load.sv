@@ -15,9 +15,10 @@ module lbm_stream_load (
   output logic         load_active,
   output logic         load_error,
   output logic         load_swap,
-  output logic         load_valid,
+  output logic         request_valid,
+  output logic [18:0]  request_position,
+  output logic [7:0]   request_address,
   output logic [18:0]  load_position,
-  output logic [7:0]   load_address,
   output logic [255:0] load_data
 );
 
@@ -33,9 +34,6 @@ module lbm_stream_load (
   logic         port_valid;
   logic         port_last;
   logic [255:0] stage_data;
-  logic         stage_valid;
-  logic [18:0]  stage_position;
-  logic [7:0]   stage_address;
   logic         stage_final;
   logic         load_final;
   logic         final_w0;
@@ -69,29 +67,29 @@ module lbm_stream_load (
   end
 
   // stages to the transport strip
+  // The write request leaves one stage ahead of its data, because it passes
+  // the controller's write register and the pair's request register while
+  // the data passes one register less.
   always_ff @(posedge clk) begin
     stage_data <= port_data;
-    stage_position <= position;
-    stage_address <= address;
+    request_position <= position;
+    request_address <= address;
     load_data <= stage_data;
-    load_position <= stage_position;
-    load_address <= stage_address;
+    load_position <= request_position;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      stage_valid <= 1'b0;
+      request_valid <= 1'b0;
       stage_final <= 1'b0;
-      load_valid <= 1'b0;
       load_final <= 1'b0;
       final_w0 <= 1'b0;
       final_w1 <= 1'b0;
     end else begin
       port_valid <= accept;
-      stage_valid <= port_valid;
+      request_valid <= port_valid;
       stage_final <= port_valid & beat_final;
-      load_valid <= stage_valid;
       load_final <= stage_final;
       final_w0 <= load_final;
       final_w1 <= final_w0;

@@ -21,7 +21,7 @@ module lbm_timestep_controller #(
   output logic               step_valid,
   output logic [7:0]         step_address,
   output logic               feed_valid,
-  output logic               feed_phase,
+  output logic               read_phase,
   output logic [N_TILES-1:0] clock_enable,
   output logic               write_valid,
   output logic [18:0]        write_position,
@@ -36,15 +36,17 @@ module lbm_timestep_controller #(
   logic                   launch;
   logic                   step_phase;
   logic                   step_last;
+  logic                   valid_a1;
   logic                   valid_s;
   logic                   valid_r0;
+  logic                   phase_a1;
   logic                   phase_s;
-  logic                   phase_r0;
   logic [RESULT_BITS-1:0] result_count;
   logic                   result_write;
   logic                   last_result;
   logic                   drained;
   logic                   finishing;
+  logic                   landing;
   logic [15:0]            steps_left;
 
   // command capture
@@ -100,21 +102,25 @@ module lbm_timestep_controller #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
+      valid_a1 <= 1'b0;
       valid_s <= 1'b0;
       valid_r0 <= 1'b0;
       feed_valid <= 1'b0;
     end else begin
       step_valid <= launch | (step_valid & ~step_last);
-      valid_s <= step_valid;
+      valid_a1 <= step_valid;
+      valid_s <= valid_a1;
       valid_r0 <= valid_s;
       feed_valid <= valid_r0;
     end
   end
 
+  // The feeder keeps its own copies of the phase, so it gets the phase of
+  // the word at R0, one cycle ahead of the transport registers.
   always_ff @(posedge clk) begin
-    phase_s <= step_phase;
-    phase_r0 <= phase_s;
-    feed_phase <= phase_r0;
+    phase_a1 <= step_phase;
+    phase_s <= phase_a1;
+    read_phase <= phase_s;
   end
 
   // tile clock enables
@@ -136,6 +142,7 @@ module lbm_timestep_controller #(
       launch <= 1'b0;
       drained <= 1'b0;
       finishing <= 1'b0;
+      landing <= 1'b0;
       run_landing <= 1'b0;
       run_active <= 1'b0;
       current <= 1'b0;
@@ -144,7 +151,8 @@ module lbm_timestep_controller #(
       launch <= run_start | (last_result & (steps_left != 16'd1));
       drained <= last_result;
       finishing <= last_result & (steps_left == 16'd1);
-      run_landing <= finishing;
+      landing <= finishing;
+      run_landing <= landing;
       run_active <= run_start | (run_active & ~run_landing);
       current <= current ^ (last_result | load_swap);
     end

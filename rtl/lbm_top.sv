@@ -29,8 +29,9 @@ module lbm_top #(
   localparam int DIRECTION_Y [19] = '{0, 0, 0, 1, -1, 0, 0, 1, -1, -1, 1, 0, 0, 0, 0, 1, -1, 1, -1};
   localparam int DIRECTION_Z [19] = '{0, 0, 0, 0, 0, 1, -1, 0, 0, 0, 0, 1, -1, -1, 1, 1, -1, -1, 1};
 
-  // The unload round trip is nine cycles: A, S, R0, R1, two stages, the FIFO
-  // write, the beat at the port and the returned credit.
+  // The unload round trip is nine cycles: A, the pair's request register, S,
+  // R0, the row groups, the gather, the FIFO write, the beat at the port and
+  // the returned credit.
   localparam int UNLOAD_DEPTH = 9;
 
   logic                      core_reset_n;
@@ -57,7 +58,7 @@ module lbm_top #(
   logic                      step_valid;
   logic [7:0]                step_address;
   logic                      feed_valid;
-  logic                      feed_phase;
+  logic                      read_phase;
   logic [N_TILES-1:0]        clock_enable;
   logic                      write_valid;
   logic [18:0]               write_position;
@@ -68,9 +69,10 @@ module lbm_top #(
   logic                      load_active;
   logic                      load_error;
   logic                      load_swap;
-  logic                      load_valid;
+  logic                      request_valid;
+  logic [18:0]               request_position;
+  logic [7:0]                request_address;
   logic [18:0]               load_position;
-  logic [7:0]                load_address;
   logic [255:0]              load_data;
   logic                      unload_active;
   logic                      unload_done;
@@ -79,6 +81,8 @@ module lbm_top #(
   logic [7:0]                issue_address;
   logic [7:0]                issue_next_address;
   logic [18:0][127:0]        bank_data;
+  logic [18:0]               bank_low;
+  logic [18:0]               bank_high;
   logic [18:0][127:0]        write_data;
   logic [N_TILES-1:0][303:0] tile_input;
   logic [N_TILES-1:0]        tile_input_valid;
@@ -161,9 +165,9 @@ module lbm_top #(
     .held_coefficients  (held_coefficients),
     .run_start          (run_start),
     .load_swap          (load_swap),
-    .load_valid         (load_valid),
-    .load_position      (load_position),
-    .load_address       (load_address),
+    .load_valid         (request_valid),
+    .load_position      (request_position),
+    .load_address       (request_address),
     .result_valid       (tile_result_valid[0]),
     .steps_zero         (steps_zero),
     .completed          (completed),
@@ -174,7 +178,7 @@ module lbm_top #(
     .step_valid         (step_valid),
     .step_address       (step_address),
     .feed_valid         (feed_valid),
-    .feed_phase         (feed_phase),
+    .read_phase         (read_phase),
     .clock_enable       (clock_enable),
     .write_valid        (write_valid),
     .write_position     (write_position),
@@ -185,26 +189,27 @@ module lbm_top #(
 
   // stream load
   lbm_stream_load u_stream_load (
-    .clk           (clk),
-    .rst_n         (core_reset_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tready (s_axis_tready),
-    .start_accept  (start_accept),
-    .run_accept    (run_accept),
-    .run_start     (run_start),
-    .run_active    (run_active),
-    .run_landing   (run_landing),
-    .unload_active (unload_active),
-    .load_busy     (load_busy),
-    .load_active   (load_active),
-    .load_error    (load_error),
-    .load_swap     (load_swap),
-    .load_valid    (load_valid),
-    .load_position (load_position),
-    .load_address  (load_address),
-    .load_data     (load_data)
+    .clk              (clk),
+    .rst_n            (core_reset_n),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tready    (s_axis_tready),
+    .start_accept     (start_accept),
+    .run_accept       (run_accept),
+    .run_start        (run_start),
+    .run_active       (run_active),
+    .run_landing      (run_landing),
+    .unload_active    (unload_active),
+    .load_busy        (load_busy),
+    .load_active      (load_active),
+    .load_error       (load_error),
+    .load_swap        (load_swap),
+    .request_valid    (request_valid),
+    .request_position (request_position),
+    .request_address  (request_address),
+    .load_position    (load_position),
+    .load_data        (load_data)
   );
 
   // stream unload
@@ -221,6 +226,8 @@ module lbm_top #(
     .issue_address      (issue_address),
     .issue_next_address (issue_next_address),
     .bank_data          (bank_data),
+    .bank_low           (bank_low),
+    .bank_high          (bank_high),
     .m_axis_tdata       (m_axis_tdata),
     .m_axis_tvalid      (m_axis_tvalid),
     .m_axis_tlast       (m_axis_tlast),
@@ -254,7 +261,9 @@ module lbm_top #(
       .write_next_address  (write_next_address),
       .write_keep_low      (write_keep_low),
       .write_data          (write_data[direction]),
-      .read_data           (bank_data[direction])
+      .read_data           (bank_data[direction]),
+      .read_low            (bank_low[direction]),
+      .read_high           (bank_high[direction])
     );
   end
 
@@ -266,7 +275,7 @@ module lbm_top #(
     .rst_n            (core_reset_n),
     .bank_data        (bank_data),
     .feed_valid       (feed_valid),
-    .feed_phase       (feed_phase),
+    .read_phase       (read_phase),
     .tile_input       (tile_input),
     .tile_input_valid (tile_input_valid),
     .tile_result      (tile_result),

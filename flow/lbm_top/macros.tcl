@@ -7,11 +7,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {$master eq $bank_master} {
-    if {![regexp $bank_name_pattern $name -> scope direction buffer]} {
+    if {![regexp $bank_name_pattern $name -> direction buffer]} {
       error "bank $name does not match $bank_name_pattern"
     }
     lappend banks [list [scan $direction %d] $buffer $name]
-    set pair_scope([scan $direction %d]) $scope
   } elseif {$master eq $tile_master} {
     if {![regexp $tile_name_pattern $name -> lane]} {
       error "tile $name does not match $tile_name_pattern"
@@ -122,76 +121,14 @@ foreach row [$block getRows] {
   }
 }
 
-# Logic is kept near its macros by inclusive regions, which must not
-# overlap: each pair's registers and select logic in the channel between its
-# banks, the R1 registers of a tile in the lower half of the strip above it,
-# and the W0 registers of a column in the upper half of the strip below it
-# (of the pair beside the tile row in the lower half above it). The scan swap
-# after the floorplan recreates every flop under its old name, which drops it
-# from its group, so each new instance rejoins by name.
-proc keep_in {name box} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  return [odb::dbGroup_create $region $name]
-}
-proc rejoin {command code inst operation} {
-  if {$code == 0 && [info exists ::member([$inst getName])]} {
-    $::member([$inst getName]) addInst $inst
-  }
-}
-trace add execution odb::dbInst_create leave rejoin
-
-set strip_south [ord::microns_to_dbu [expr {$tile_top + [lindex $macro_halo 1]}]]
-foreach bank $banks {
-  lassign $bank direction buffer name
-  set box [[$block findInst $name] getBBox]
-  set pair_box($direction,$buffer) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set strip_north [ord::microns_to_dbu $lower_y]
-set strip_middle [expr {($strip_south + $strip_north) / 2}]
-foreach direction [array names pair_scope] {
-  lassign $pair_box($direction,a) pair_west south channel_west north
-  lassign $pair_box($direction,b) channel_east - pair_east
-  set group(pair,$direction) [keep_in pair_$direction [list $channel_west $south $channel_east $north]]
-  set column [expr {$direction / 2}]
-  if {$column >= $bank_columns} {
-    set group(write,$direction) [keep_in write_$direction [list $pair_west $strip_south $pair_east $strip_middle]]
-  } elseif {$direction % 2 == 0} {
-    set group(write,$direction) [keep_in write_column_$column [list $pair_west $strip_middle $pair_east $strip_north]]
-  }
-}
-foreach direction [array names pair_scope] {
-  if {![info exists group(write,$direction)]} {
-    set group(write,$direction) $group(write,[expr {$direction - 1}])
-  }
-}
-foreach tile $lanes {
-  lassign $tile lane name
-  set box [[$block findInst $name] getBBox]
-  set group(input,$lane) [keep_in input_$lane [list \
-    [expr {[$box xMin] - [ord::microns_to_dbu $tile_channel]}] $strip_south \
-    [$box xMax] $strip_middle]]
-}
-
-set input_width [llength [lsearch -all [lmap pin [$tile_size getMTerms] {$pin getName}] {f_in\[*}]]
-set word_width [llength [lsearch -all [lmap pin [$bank_size getMTerms] {$pin getName}] {rd_out\[*}]]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp $tile_input_pattern $name -> bit]} {
-    set key input,[expr {$bit / $input_width}]
-  } elseif {[regexp $write_data_pattern $name -> bit]} {
-    set key write,[expr {$bit / $word_width}]
-  } elseif {[regexp $bank_name_pattern $name]} {
-    continue
-  } elseif {[regexp {pair\D*(\d+)} $name -> direction] && [info exists pair_scope($direction)]
-            && [string first $pair_scope($direction). $name] == 0} {
-    set key pair,$direction
-  } else {
-    continue
-  }
-  if {[lindex [split $key ,] 0] ni $placement_regions} continue
-  $group($key) addInst $inst
-  set member($name) $group($key)
+# the margins between the macro rows and the die edge are too narrow for the
+# wires that the router would run along them, so they are closed
+set tech [$block getTech]
+set die [$block getDieArea]
+set tile_box [[$block findInst [lindex $lanes end 1]] getBBox]
+set bank_top [ord::microns_to_dbu [expr {$upper_y + $bank_height}]]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[$tech findLayer $max_route_layer] getRoutingLevel]} continue
+  odb::dbObstruction_create $block $layer $tile_row_west [$die yMin] [$tile_box xMax] [$tile_box yMin]
+  odb::dbObstruction_create $block $layer [ord::microns_to_dbu $band_west] $bank_top [ord::microns_to_dbu $band_east] [$die yMax]
 }

@@ -3,29 +3,21 @@ set macro_masters {fakeram_256x128}
 set bank_master fakeram_256x128
 set tile_master lbm_tile
 
-set die_height 369.9
+set die_height 389.88
 set die_width [expr {2 * $die_height}]
 set notch_x [expr {round(0.65 * $die_width / 0.054) * 0.054}]
 set notch_y [expr {$die_height / 2}]
 set core_margin 1.08
 
 set port_strip_width 16.2
-set bank_columns 9
+set bank_columns 10
 set pair_channel 14.0
 set bank_row_gap 1.08
 set tile_channel 12.0
 
-# a bank's pair (the scope of its logic), direction and buffer, and a tile's
-# lane, from the instance names
-set bank_name_pattern {^(.*pair\D*(\d+)\D*?)\.u_bank_([ab])}
+# direction and buffer of a bank, and lane of a tile, from the instance names
+set bank_name_pattern {pair\D*(\d+)\D.*\.u_bank_([ab])}
 set tile_name_pattern {tile\D*(\d+)}
-
-# kinds of logic kept near their macros: pair, input, write
-set placement_regions {pair}
-
-# transport registers by bit of the tile inputs and of the write data
-set tile_input_pattern {^u_feeder\.tile_input\\?\[(\d+)\\?\]}
-set write_data_pattern {^u_feeder\.write_data\\?\[(\d+)\\?\]}
 
 set macro_halo {1.08 0.54}
 set tap_distance 25
@@ -46,3 +38,5 @@ set max_route_layer M7
 # scan
 set scan_chains {{clk 44 16} {pclk 60 1}}
 set scan_max_length 1000
+set scan_reset {{rst_n 0} {presetn 0}}
+set scan_reset_edges {clk 59 pclk 4}

@@ -1,0 +1,335 @@
+source flow/common/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set setup_margin $::env(SETUP_MARGIN)
+set hold_margin $::env(HOLD_MARGIN)
+
+set_wire_rc -clock -layer M5
+if {$::env(PARASITICS) eq "extracted"} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -$::env(PARASITICS)
+}
+if {$tree_built} {
+  read_sdc_against_tree
+}
+
+proc report_figures {label} {
+  puts "figure: ${label}_setup_slack [format %.2f [sta::worst_slack -max]]"
+  puts "figure: ${label}_setup_tns [format %.2f [sta::total_negative_slack -max]]"
+  puts "figure: ${label}_hold_slack [format %.2f [sta::worst_slack -min]]"
+  puts "figure: ${label}_slew_violations [sta::max_slew_violation_count]"
+  puts "figure: ${label}_capacitance_violations [sta::max_capacitance_violation_count]"
+}
+
+proc sta_pin {iterm} {
+  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_register {inst} {
+  [$inst getMaster] isSequential
+}
+
+report_figures before
+set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
+set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+set tns_before [sta::total_negative_slack -max]
+
+# kept cells
+# Registers are never swapped. scan_en reaches the SE pin of every register,
+# so any register swap can move the scan enable's arcs in the timing views
+# (0.03 ps at FF in the first trial), and a register's clock pin load moves
+# the clock arrival of its neighbours on the leaf.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    dict set kept $inst register
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [sta::is_clock [sta_pin $iterm]]} {
+      dict set kept $inst clock
+      break
+    }
+  }
+}
+
+# a cone ends at a register or at the clock network
+proc ends_cone {inst} {
+  expr {[dict exists $::kept $inst] && [dict get $::kept $inst] ne "port"}
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+# input port cones, up to the first registers
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set queue [list [$bterm getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [ends_cone $inst]} {
+        continue
+      }
+      dict set kept $inst port
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+}
+
+# output port cones, back to the last registers
+# Every load on a net of the cone is kept too, because its input capacitance
+# is part of the port path.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set queue [list [$bterm getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[ends_cone $inst]} {
+        continue
+      }
+      dict set kept $inst port
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+          lappend queue [$in getNet]
+        }
+      }
+    }
+  }
+}
+
+# side loads of the input cones
+foreach {inst reason} $kept {
+  if {$reason ne "port"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $kept [$load getInst]]} {
+        dict set kept [$load getInst] port
+      }
+    }
+  }
+}
+
+set kept_counts {}
+dict for {inst reason} $kept {
+  if {[regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr kept_counts "$reason $vt"
+  }
+}
+puts "recover: kept by reason and flavor: [lsort [lmap {key count} $kept_counts {list {*}$key $count}]]"
+
+# candidates
+# Only masters of the same size are taken, so nothing is placed or routed
+# again.
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $kept $inst] || [$inst isDoNotTouch] || [$master isBlock]} {
+    continue
+  }
+  if {![regexp {^(.*)_(L|SL)$} [$master getName] -> base vt]} {
+    continue
+  }
+  set options {}
+  foreach target [expr {$vt eq "SL" ? {R L} : {R}}] {
+    set other [$db findMaster ${base}_$target]
+    if {$other ne "NULL" && [$other getWidth] == [$master getWidth] && [$other getHeight] == [$master getHeight]
+        && [get_lib_cells -quiet [$other getName]] ne ""} {
+      lappend options $other
+    }
+  }
+  if {![llength $options]} {
+    continue
+  }
+
+  # the cell's own pins and its drivers' outputs, whose load changes
+  set pins {}
+  set slack 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    lappend pins $pin
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend pins [sta_pin $driver]
+        }
+      }
+    }
+  }
+  lappend candidates [list $inst $slack $options $pins]
+}
+puts "recover: [llength $candidates] candidates"
+
+# swaps, largest slack first
+# Each swap is timed again at once. It stands only if every pin of the cell
+# and of its drivers keeps its setup and hold slack above the margin, or
+# loses none where it was below the margin already.
+set swaps {}
+set tried 0
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+  lassign $candidate inst slack options pins
+  incr tried
+  set floors {}
+  foreach pin $pins {
+    lappend floors [expr {min([get_property $pin slack_max], $setup_margin)}] \
+      [expr {min([get_property $pin slack_min], $hold_margin)}]
+  }
+  set original [$inst getMaster]
+  set chosen ""
+  foreach master $options {
+    $inst swapMaster $master
+    set ok 1
+    foreach pin $pins {least_setup least_hold} $floors {
+      if {[get_property $pin slack_max] < $least_setup || [get_property $pin slack_min] < $least_hold} {
+        set ok 0
+        break
+      }
+    }
+    if {$ok} {
+      set chosen $master
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    $inst swapMaster $original
+  } else {
+    dict set swaps $inst $original
+  }
+  if {$tried % 5000 == 0} {
+    puts "recover: $tried tried, [dict size $swaps] swapped, setup [format %.2f [sta::worst_slack -max]]\
+      hold [format %.2f [sta::worst_slack -min]]"
+  }
+}
+puts "recover: [dict size $swaps] of $tried candidates swapped"
+
+# second-order losses
+# A swap also changes the slew that later cells see, which the check of each
+# swap does not cover. Where a path falls below its floor, the swaps on it
+# and on every cell that shares a net with it are taken back one at a time,
+# and each stays taken back only if the path gains.
+set taken_back 0
+for {set round 1} {$round <= 10} {incr round} {
+  set ends {}
+  foreach {side floor} [list max $setup_floor min $hold_floor] {
+    foreach end [find_timing_paths -path_delay $side -slack_max [expr {$floor - 0.001}] -group_path_count 100 -endpoint_path_count 1] {
+      lappend ends [list $side $floor $end]
+    }
+  }
+  if {![llength $ends]} {
+    break
+  }
+  set count 0
+  foreach item $ends {
+    lassign $item side floor end
+    set endpoint [get_property $end endpoint]
+    set suspects {}
+    foreach point [get_property $end points] {
+      set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      dict set suspects $inst 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          foreach other [[$iterm getNet] getITerms] {
+            dict set suspects [$other getInst] 1
+          }
+        }
+      }
+    }
+    foreach inst [dict keys $suspects] {
+      set slack [get_property $endpoint slack_$side]
+      if {$slack >= $floor} {
+        break
+      }
+      if {![dict exists $swaps $inst]} {
+        continue
+      }
+      set chosen [$inst getMaster]
+      $inst swapMaster [dict get $swaps $inst]
+      if {[get_property $endpoint slack_$side] > $slack} {
+        dict unset swaps $inst
+        incr count
+      } else {
+        $inst swapMaster $chosen
+      }
+    }
+  }
+  puts "recover: round $round, [llength $ends] paths below their floor, $count swaps taken back"
+  incr taken_back $count
+  if {!$count} {
+    break
+  }
+}
+puts "recover: $taken_back swaps taken back, [dict size $swaps] kept"
+
+set report [open $::env(OUTPUT)_swaps.txt w]
+dict for {inst original} $swaps {
+  puts $report "[$inst getName] [$original getName] [[$inst getMaster] getName]"
+}
+close $report
+
+report_figures after
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+}
+report_checks -path_delay max
+
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+set tns_after [sta::total_negative_slack -max]
+if {$setup_after < $setup_floor || $hold_after < $hold_floor || $tns_after < $tns_before} {
+  error "recover: timing lost (setup [format %.2f $setup_after] against [format %.2f $setup_floor],\
+    hold [format %.2f $hold_after] against [format %.2f $hold_floor], tns [format %.2f $tns_after])"
+}
+
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+
+# the wires are unchanged, but the SPEF is written afresh for the new cells
+if {$::env(PARASITICS) eq "extracted"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(OUTPUT).spef
+}

@@ -31,10 +31,15 @@ proc is_register {inst} {
   [$inst getMaster] isSequential
 }
 
+# The design's worst setup and hold slack must not fall. A pin above its
+# margin may lose slack down to the margin, but never below the design's
+# worst.
 report_figures before
-set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
-set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+set setup_floor [sta::worst_slack -max]
+set hold_floor [sta::worst_slack -min]
 set tns_before [sta::total_negative_slack -max]
+set setup_keep [expr {max($setup_margin, $setup_floor)}]
+set hold_keep [expr {max($hold_margin, $hold_floor)}]
 
 # kept cells
 # Registers are never swapped. scan_en reaches the SE pin of every register,
@@ -179,7 +184,8 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # the cell's own pins and its drivers' outputs, whose load changes
+  # The cell's own pins, its drivers' outputs, whose load changes, and its
+  # loads' outputs, whose slew changes also on paths from their other inputs.
   set pins {}
   set slack 1e30
   foreach iterm [$inst getITerms] {
@@ -189,22 +195,30 @@ foreach inst [$block getInsts] {
     set pin [sta_pin $iterm]
     lappend pins $pin
     set slack [expr {min($slack, [get_property $pin slack_max])}]
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal]} {
-          lappend pins [sta_pin $driver]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+        lappend pins [sta_pin $other]
+      } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+        foreach load_output [[$other getInst] getITerms] {
+          if {[$load_output isOutputSignal]} {
+            lappend pins [sta_pin $load_output]
+          }
         }
       }
     }
   }
+  set pins [lsort -unique $pins]
   lappend candidates [list $inst $slack $options $pins]
 }
 puts "recover: [llength $candidates] candidates"
 
 # swaps, largest slack first
-# Each swap is timed again at once. It stands only if every pin of the cell
-# and of its drivers keeps its setup and hold slack above the margin, or
-# loses none where it was below the margin already.
+# Each swap is timed again at once. It stands only if every pin checked
+# keeps its setup and hold slack above the floor, or loses none where it was
+# below the floor already.
 set swaps {}
 set tried 0
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
@@ -212,8 +226,8 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
   incr tried
   set floors {}
   foreach pin $pins {
-    lappend floors [expr {min([get_property $pin slack_max], $setup_margin)}] \
-      [expr {min([get_property $pin slack_min], $hold_margin)}]
+    lappend floors [expr {min([get_property $pin slack_max], $setup_keep)}] \
+      [expr {min([get_property $pin slack_min], $hold_keep)}]
   }
   set original [$inst getMaster]
   set chosen ""
@@ -245,9 +259,9 @@ puts "recover: [dict size $swaps] of $tried candidates swapped"
 
 # second-order losses
 # A swap also changes the slew that later cells see, which the check of each
-# swap does not cover. Where a path falls below its floor, the swaps on it
-# and on every cell that shares a net with it are taken back one at a time,
-# and each stays taken back only if the path gains.
+# swap does not cover in full. Where a path falls below its floor, the swaps
+# on it and on the cells up to two nets away are taken back one at a time,
+# nearest first, and each stays taken back only if the path gains.
 set taken_back 0
 for {set round 1} {$round <= 10} {incr round} {
   set ends {}
@@ -266,14 +280,17 @@ for {set round 1} {$round <= 10} {incr round} {
     set suspects {}
     foreach point [get_property $end points] {
       set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
-      if {$inst eq "NULL"} {
-        continue
+      if {$inst ne "NULL"} {
+        dict set suspects $inst 1
       }
-      dict set suspects $inst 1
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-          foreach other [[$iterm getNet] getITerms] {
-            dict set suspects [$other getInst] 1
+    }
+    foreach step {1 2} {
+      foreach inst [dict keys $suspects] {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            foreach other [[$iterm getNet] getITerms] {
+              dict set suspects [$other getInst] 1
+            }
           }
         }
       }

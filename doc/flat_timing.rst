@@ -1,0 +1,100 @@
+Flat timing across the hierarchy
+================================
+
+The top is signed off with each tile as a macro whose timing comes from the
+tile's Liberty views. Flat timing checks those views. The top's netlist is
+timed with every tile's own netlist and parasitics in place, so that each path
+runs from a register of the top through the tile's port logic to the tile's
+register, over the tile's own clock gate and tree, and the result is compared
+with the same top timed on the views.
+
+Inputs
+------
+
+=================== ===========================================================
+Input               Source
+=================== ===========================================================
+Top netlist         written from ``build/lbm_top/final.def``, without fill and
+                    taps
+Top parasitics      extracted from the top's wires with the platform's RC rules
+                    (``rcx_patterns.rules``), or estimated from the placement
+                    when the top is not routed
+Tile netlist        written from ``build/lbm_tile/final.def`` in the same way
+Tile parasitics     extracted from the tile's wires, read once for each tile
+                    instance under its path (``g_tile[t].u_tile``)
+Tile views          ``build/lbm_tile/abstract/lbm_tile_SS.lib`` and
+                    ``lbm_tile_FF.lib``
+Constraints         ``constraints/lbm_top.sdc``, with the mode from
+                    ``SIGNOFF_MODE``
+=================== ===========================================================
+
+The netlists and parasitics are written by OpenROAD from the DEF, so that the
+extraction is the same as the one that sign-off makes. The timing runs in
+OpenSTA, one session for each mode (``func``, ``shift``) and corner (SS, FF),
+as in sign-off. Clocks are propagated, and the SDC is read after the
+parasitics, so that the port budgets count from the mean arrival of the built
+tree. The router's own timer is not used, because it reads the conditional
+arcs of the full adder otherwise once the SDC sets case analysis, which both
+modes do.
+
+Each session is run twice, flat and with the tiles as macros. It reports the
+worst setup slack, the total negative slack and the worst hold slack, and for
+the paths that cross a tile's boundary the worst setup and hold slack into the
+tiles and out of them. Flat, those are the paths through a tile's input or
+output pins. With the tiles as macros, they are the paths that end at a tile
+input's setup or hold check and those that start at a tile output's arc. The
+summary gives the difference, flat minus macro, for each figure. A negative
+difference means that the views are optimistic.
+
+Rules
+-----
+
+The check fails when:
+
+- a session does not finish, or reports no figure;
+- a net that has a load has no parasitics, which points at a wrong instance
+  path or a stale SPEF (a driver with no load has no wire and is allowed);
+- a flat setup or hold slack is negative.
+
+The differences against the views are reported and are not judged. The top
+must have its clock tree (stage ``cts`` or later). Before the tree the top's
+clock nets have no parasitics, and the views already hold the tile's clock
+latency, so that the two timings could not be compared. The check then fails
+with the stage named.
+
+Targets
+-------
+
+=========================== ==================================================
+Target                      Result
+=========================== ==================================================
+``make flat-timing``        the top with its tiles, in ``build/vt/flat/lbm_top``
+``make flat-timing-<level>`` one level with its blocks, in
+                            ``build/vt/flat/<level>``
+=========================== ==================================================
+
+``build/vt/flat/<level>/<level>_summary.txt`` holds the table, and each
+session leaves ``<view>_<mode>_<corner>.log`` with its worst paths.
+
+Status
+------
+
+The top ends at placement, before its clock tree, so ``make flat-timing``
+fails with ``lbm_top ends at stage place, before its clock tree``. The script
+was run on the routed tile alone (``make flat-timing-lbm_tile``), with these
+figures in ps. The flat sessions of the placed top read the four tile SPEFs
+under their instance paths and stopped, as they must, on the top's clock net,
+which has no parasitics before the tree.
+
+====== ====== ========= ====== =========
+Mode   Corner WNS       TNS    Hold
+====== ====== ========= ====== =========
+func   SS     +10.92    0      +19.80
+func   FF     +130.26   0      +6.08
+shift  SS     +2871.36  0      +44.85
+shift  FF     +2923.84  0      +22.04
+====== ====== ========= ====== =========
+
+A SPEF cut short at a net boundary was seen to fail the check (50,290 loaded
+nets without parasitics). The comparison with the views has not been run,
+because the top has no clock tree yet.

@@ -2,8 +2,10 @@ Tile: first whole sign-off run
 ==============================
 
 The routed tile was streamed to GDS and taken through every check of the
-sign-off command. Every check of the design passed. The run failed only
-because the project had no recorded figures for the tile yet.
+sign-off command. Every check of the design passed. The first run failed
+only because the project had no recorded figures for the tile yet. A second
+run with ``--record`` on the same layout wrote ``runs/signoff.csv`` with the
+same figures and ended in SIGNOFF PASS after 13 minutes (23 for the first).
 
 ::
 
@@ -17,6 +19,10 @@ because the project had no recorded figures for the tile yet.
   ERROR record       0 of 1 items passed, 0 s
           error run: runs/signoff.csv has no row for lbm_tile: run once with --record, and commit it
   SIGNOFF FAIL lbm_tile (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+and with ``--record``::
+
+  SIGNOFF PASS lbm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 Scan chain ends
 ---------------

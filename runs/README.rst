@@ -23,4 +23,6 @@ tile_12_stage         69f8469   grt         +4.3      0          +20.5   0      
 tile_routed           097540c   route       +5.3      0          +5.6    0         0         8,983
 tile_signoff_1        bf8d851   route       +10.3     0          +5.9    0         0         8,956
 top_macro_clock_slew  c816bad   place       -2,654.3  not read   -7.9    not run   not run   not read
+top-pipeline          e34b11e   place       -2,587.4  -3,758,687 +25.6   not run   not run   not read
+top-pipeline          e34b11e   place       -604.2    -1,306,193 +23.7   not run   not run   not read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

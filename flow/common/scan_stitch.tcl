@@ -236,7 +236,40 @@ for {set edge 0} {$edge < $edges} {incr edge} {
   set states $next
 }
 
-# possible chain ends, never a synchronizer's first stage
+# true if a net comes from a reset port through buffers and inverters alone
+proc from_reset_port {net ports} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $ports} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs $input
+        }
+      }
+      set expression [output_expression [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+      if {[llength $inputs] == 1 && $expression ne ""} {
+        set next [[lindex $inputs 0] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# Possible chain ends. The resets are asynchronous, so a register that
+# samples a reset port is a synchronizer's first stage and never ends a
+# chain, nor does a register that scan_not_last names.
+set reset_ports [lmap reset $scan_reset {lindex $reset 0}]
 set ends {}
 dict for {inst value} $states {
   if {$value eq "X"} {
@@ -244,6 +277,10 @@ dict for {inst value} $states {
   }
   set name [$inst getName]
   if {[lsearch -exact [lmap pattern $scan_not_last {string match $pattern $name}] 1] >= 0} {
+    continue
+  }
+  if {[from_reset_port [[$inst findITerm D] getNet] $reset_ports]} {
+    puts "scan stitch: $name samples a reset port and ends no chain"
     continue
   }
   dict set ends $inst 1

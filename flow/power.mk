@@ -2,7 +2,7 @@
 # These targets read each level's latest layout as it stands and never
 # rebuild it, so that their own thread count cannot change the flow's stamps.
 POWER_THREADS := 4
-STA = sta -no_init -no_splash -exit
+STA = sta
 power_openroad = openroad -no_init -no_splash -exit -threads $(POWER_THREADS)
 power_pnr = $(subst -threads $(THREADS),-threads $(POWER_THREADS),$(PNR))
 power_env = LEVEL=$(1) BLOCKS="$($(1)_BLOCKS)" SDC=constraints/$(1).sdc THREADS=$(POWER_THREADS)

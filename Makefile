@@ -173,14 +173,12 @@ SIGNOFF_STEPS = $(foreach design,$(LEVELS) $(ECOS),gds-$(design) signoff-$(desig
 signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*
 
-# ci.mk declares its steps phony, and make looks up no pattern rule for a
-# phony target, so the steps run in a make of their own without that list.
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory CI_STEPS= $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

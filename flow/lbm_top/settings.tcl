@@ -3,14 +3,14 @@ set macro_masters {fakeram_256x128}
 set bank_master fakeram_256x128
 set tile_master lbm_tile
 
-set die_height 389.88
+set die_height 369.9
 set die_width [expr {2 * $die_height}]
 set notch_x [expr {round(0.65 * $die_width / 0.054) * 0.054}]
 set notch_y [expr {$die_height / 2}]
 set core_margin 1.08
 
 set port_strip_width 16.2
-set bank_columns 10
+set bank_columns 9
 set pair_channel 14.0
 set bank_row_gap 1.08
 set tile_channel 12.0

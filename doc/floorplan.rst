@@ -1,0 +1,237 @@
+Baskunchak-LBM floorplan
+========================
+
+The top (``lbm_top``) is an L-shaped block. Its 38 banks stand in mirrored
+pairs in the north band, its four tiles in one row along the south edge, and
+a transport strip runs east to west between them. The ports and their first
+registers are on the west edge. The northeast corner is left to the chip's
+HBM PHY. The sizes below are derived from the data flow of the specification
+(Baskunchak-LBM specification, sections Timestep and Floorplan) and from the
+net counts that cross each strip and channel. Figures that rest on the tile's
+abstract, on the SRAMs' typical view or on estimated wires are estimates.
+
+Outline
+-------
+
+The bounding box is twice as wide as tall. The notch takes 35% of the width
+and half of the height. Rows start 1.08 um inside every edge, the notch edges
+included, and every dimension is a whole number of sites (0.054 um) and rows
+(0.27 um).
+
+======================== ====================================================
+Item                     Value
+======================== ====================================================
+bounding box             739.80 x 369.90 um
+notch                    x from 480.87 um, y from 184.95 um
+die area                 225,763 um2
+core area                223,371 um2, margin 1.08 um on every edge
+macros                   38 ``fakeram_256x128`` (53,370 um2), 4 ``lbm_tile``
+                         (52,997 um2)
+rows after cutting       56,572 um2
+======================== ====================================================
+
+The notch holds no row, and a hard placement blockage and obstructions on
+every routing layer cover it, so that neither the placer nor the router
+uses it. The die is a polygon, so the layout, the placement rows and the
+utilization all see the L.
+
+Regions
+-------
+
+============== ======================= ================ ========================================
+Region         x (um)                  y (um)           Contents
+============== ======================= ================ ========================================
+north band     18.4 to 479.8           199.8 to 368.8   two rows of bank pairs in nine columns
+transport      18.4 to 479.8           163.9 to 199.8   R1 and W0 registers, gather stages,
+strip                                                   load select, coefficient and clock
+                                                        enable distribution
+tile row       67.8 to 429.3           1.1 to 163.9     four tiles in lane order, 12 um plain
+                                                        channels between them
+south pair     441.3 to 488.7          79.9 to 163.9    the 19th bank pair (direction 18)
+port strip     1.1 to 17.3, and        1.1 to 368.8     port registers, output FIFO, register
+               1.1 to 66.7 beside                       file, command crossing
+               the tile row
+============== ======================= ================ ========================================
+
+Rows exist only where logic belongs: in the port strip, the transport strip,
+the bank pair channels and the channel of the south pair. The rows of the
+plain channels between the tiles, beside the tile row east of it, and in the
+gaps between bank columns are removed. The 1.1 um margins below the tile row
+and above the bank rows are closed to wires, since the router would
+otherwise run long east to west wires along them.
+
+Routing resources
+-----------------
+
+Over a tile only M7 is free, and it runs north to south. Over a bank M5, M6
+and M7 are free, and only M6 runs east to west. Strip heights and channel
+widths are sized at 70% of the free tracks.
+
+====== ========= ========= ============ ============
+Layer  Direction Pitch     Tracks       Nets per um
+                 (um)      per um       at 70%
+====== ========= ========= ============ ============
+M2     east      0.036     about 26     used by cells
+M3     north     0.036     27.8         19.4
+M4     east      0.048     20.8         14.6
+M5     north     0.048     20.8         14.6
+M6     east      0.064     15.6         10.9
+M7     north     0.064     15.6         10.9
+====== ========= ========= ============ ============
+
+A strip carries about 25 nets per um of height on M4 and M6, and a channel
+about 45 nets per um of width on M3, M5 and M7. M6 over the two bank rows
+(168 um) adds 1,835 east to west tracks at 70% along the whole north band.
+
+Transport strip
+---------------
+
+Each tile takes 304 bits from the 19 banks and returns 304 bits to them. A
+bank sends each tile 16 bits of its word when the R1 registers stand at the
+banks, and 32 bits (both lanes that the tile takes in its two phases) when
+they stand at the tiles. Each tile returns 16 bits to every bank. The load
+bus and the unload gather each run 256 bits along the bank rows. The
+coefficients (240 bits) and each tile's clock enable, valid and scan nets
+reach the tiles from the west.
+
+The worst cut is a north to south line through the middle of the bank band
+(x = 252 um), where ten pairs and two tiles lie on either side.
+
+================================ ============= =============
+Nets across x = 252 um           R1 at banks   R1 at tiles
+================================ ============= =============
+bank to tile and tile to bank    1,216         1,824
+coefficients and tile control    244           244
+tile scan chains                 44            44
+load bus and unload gather       512           512
+total                            2,016         2,624
+share of tracks at 70%           52%           67%
+================================ ============= =============
+
+The strip is 35.9 um high (the space between the tile tops and the lower
+bank row), which gives 896 nets at 70%, and M6 over the banks adds 1,835.
+East of the bank band there is no tile, so the strip carries nothing there.
+A taller strip needs a taller outline. At 389.9 um, with all 19 pairs in ten
+columns and a 55.8 um strip, the first placement timed worse and its global
+route ended with one overflowing edge, so the lower outline was kept.
+
+Channels
+--------
+
+=================== ======== ======================= ======================
+Channel             Width    Nets                    Share of tracks
+=================== ======== ======================= ======================
+between tiles       12.0 um  305 results of the west 79% at the north end,
+                             tile, 305 inputs of the falling to nothing at
+                             east tile               the south end
+west of tile 0      66.7 um  305 inputs of tile 0    below 20%
+east of tile 3      12.0 um  305 results of tile 3   40%
+bank pair           14.0 um  128 read, 128 write,    46% north to south
+                             about 30 address and
+                             control nets
+=================== ======== ======================= ======================
+
+The channels between tiles are at the specification's limit of 12 um. They
+carry wires only, and the tile pins on M4 are reached from M3 and M5 in the
+channel. Each bank pair's channel holds its address, select and write
+registers, about 300 flip-flops in 990 um2 of rows. Its pin faces carry 267
+pins on each side at a pitch of 0.288 um on M4.
+
+Bank pairs
+----------
+
+Each pair is two banks of one direction, buffer A mirrored about its
+vertical axis (``MY``) and buffer B unmirrored, so that both pin faces look
+into the pair's channel. The pairs are 47.44 um wide and stand in nine
+columns at a pitch of 51.39 um. Column c holds direction 2c in the lower row
+and 2c + 1 in the upper row. Direction 18 stands east of the tile row with
+its top level with the tile tops, so that its channel opens into the strip.
+The scripts find each bank by its master and take its direction and buffer
+from its instance name, and they snap every bank's pins onto the M4 tracks.
+
+Tiles
+-----
+
+The four tiles stand in lane order from west to east, centred under the bank
+columns, so that the bank to tile nets split evenly on either side of the
+middle. Their inputs face west and their results east into the channels,
+and their north edges face the strip. Every tile sits on the core's south
+edge, so no row is left beneath it.
+
+The tile is 81.378 x 162.81 um (1:2). Its 8,393 um2 of cells, with every
+flip-flop counted as its scan version, fill 66% of its core. Its pins are:
+
+===== ============ =============================================
+Edge  Layer        Pins
+===== ============ =============================================
+west  M4           ``f_in[303:0]``, ``f_in_valid``
+east  M4           ``f_out[303:0]``, ``f_out_valid``
+north M5           ``clk``, ``clk_en``, ``rst_n``, ``coef[239:0]``,
+                   ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+===== ============ =============================================
+
+The tile routes on M1 to M6 and carries its grid up to horizontal M6 straps
+(0.288 um wide, VDD and VSS alternating every 2.7 um), which are its supply
+pins.
+
+Pins
+----
+
+Every port is on the west edge, on M4 and M6, in groups by interface and in
+bit order within each group. The stream ports and the clock are level with
+the transport strip, where their data goes.
+
+=============================== ======= ==================
+Ports                           Count   y (um)
+=============================== ======= ==================
+``scan_en``, ``scan_in``,       123     4.0 to 110.0
+``scan_out``
+``s_axis_*``                    259     113.0 to 182.0
+``clk``, ``rst_n``              2       183.0 to 187.0
+``m_axis_*``                    259     188.0 to 257.0
+``pclk``, ``presetn``,          83      260.0 to 365.9
+``apb_*``
+=============================== ======= ==================
+
+Cell area
+---------
+
+The top's own logic is 43,511 cells with 15,788 registers after synthesis,
+6,014 um2, or about 0.14 um2 a cell. The scan flip-flops, port buffers and
+repair bring it to 10,335 um2 after the first placement, 18% of the rows.
+
+Power grid
+----------
+
+================== ========== =========== ============================
+Layer              Width (um) Pitch (um)  Reaches
+================== ========== =========== ============================
+M1, M2             0.018      rows        cell rails
+M5                 0.12       10.8        the rails, over the rows
+M5 over banks      0.12       4.32        bank supply straps on M4
+M6                 0.288      21.6        M5 and M7
+M7                 0.544      21.6        M6 and M8
+M7 over tiles      0.544      5.4         tile supply pins on M6
+M8, M9             1.6        16.0        the bumps
+================== ========== =========== ============================
+
+Each pitch holds one VDD and one VSS strap. The vias from M6 to M7 use a cut
+pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, since the
+default arrays break the kit's via spacing there.
+
+The block is fed from a bump array on M9. As an integration assumption the
+bumps stand 40 um apart in both directions, in columns that alternate between
+VDD and VSS, so that each supply has one bump per 80 x 40 um. The M9 straps
+are placed so that every bump column lies on a strap of its own supply, and
+each bump is a 1.6 x 16 um supply pin on that strap (57 for VDD and 66 for
+VSS). The IR check feeds the grid at these pins.
+
+The static drop is shared between the levels: at most 1% inside a tile,
+from its M6 pins to its cells, and at most 2% at the top, from the bumps to
+the tile pins, the bank pins and the top's cells. Each bank counts as 3 mW
+while accessed. The block's power is not yet measured. At an assumed
+1.6 W/mm2 a bump supplies about 7 mA. Spread through the
+M8 and M9 mesh (about 4 ohm a square for each supply on each layer), that
+drops about 3 mV, or 0.5% of 0.7 V, before the straps below M8. The measured
+figure is the sign-off IR check's, once the tiles' and the top's power are
+known.

@@ -25,4 +25,11 @@ tile_signoff_1        bf8d851   route       +10.3     0          +5.9    0      
 top_macro_clock_slew  c816bad   place       -2,654.3  not read   -7.9    not run   not run   not read
 top-pipeline          e34b11e   place       -2,587.4  -3,758,687 +25.6   not run   not run   not read
 top-pipeline          e34b11e   place       -604.2    -1,306,193 +23.7   not run   not run   not read
+top-regions           4cd07cb   place       -691.2    -145,300   not     not run   not run   not read
+                                                                 read
+top-regions           d23a62e   place       -851.5    -31,000    not     0         not run   not read
+                                                                 read
+top-outline           d23a62e   place       -665.3    -10,520    not     1         not run   not read
+                                                                 read
+top-outline           83e9a20   place       -237.1    -4,231     +24.7   0         not run   10,335
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

@@ -77,9 +77,18 @@ foreach line [lrange [split [string trim $unannotated] "\n"] 1 end] {
     lappend loaded $name
   }
 }
-puts "flat: [lindex [split [string trim $unannotated] \n] 0] [llength $loaded] of them drive loads"
+puts "flat: [lindex [split [string trim $unannotated] \n] 0] [llength $loaded] pins listed are on nets with loads"
 if {[llength $loaded]} {
-  puts "flat: fail, [llength $loaded] loaded nets have no parasitics, first [lrange $loaded 0 4]"
+  set inside 0
+  foreach name $loaded {
+    foreach cell $instances {
+      if {[string first "[get_full_name $cell]/" [string map {\\ ""} $name]] == 0} {
+        incr inside
+        break
+      }
+    }
+  }
+  puts "flat: fail, [llength $loaded] pins on loaded nets have no parasitics ($inside inside blocks), first [lrange $loaded 0 4]"
   exit 1
 }
 

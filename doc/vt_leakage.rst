@@ -1,0 +1,129 @@
+Threshold voltage and leakage
+=============================
+
+Every level is built from the ASAP7 cells of three threshold voltages, which
+share their footprints and differ in speed and leakage. Synthesis and the
+repair steps take LVT and SLVT cells wherever the multiplier and tree paths
+need them, and the clock tree is built from LVT buffers. After routing, a
+recovery stage swaps cells back to RVT wherever the slack allows. The
+specification's Vt mix applies to every tile and to the top: at most 28% of
+the cells SLVT and at least 35% RVT. Each level reports its mix and its
+leakage at TT before and after recovery.
+
+Report
+------
+
+``make vt-report-<level>`` reads the level's latest DEF and counts its cells
+by the suffix of the master name.
+
+======== ========= ==================================================
+Flavor   Suffix    Share
+======== ========= ==================================================
+RVT      ``_R``    at least 35% of the counted cells
+LVT      ``_L``
+SLVT     ``_SL``   at most 28% of the counted cells
+======== ========= ==================================================
+
+A cell is counted when its master is a standard cell with at least one
+signal pin. Taps, fill and decaps have no signal pin and are left out, and so
+are macros. At the top the tiles and the SRAMs are macros, so the top's mix is
+that of its own cells, and each tile's mix is the tile level's. A counted cell
+without one of the three suffixes fails the report.
+
+Leakage is the sum of each cell's leakage in OpenSTA's power analysis with the
+TT libraries of all three flavors (0.7 V, 25 C). The state-dependent tables
+are weighted by the default signal probabilities. Fill, decaps and taps have
+no Liberty view and add nothing, and the leakage of macros is shown apart.
+The report exits with 1 when the mix misses either limit, and prints the
+shares against the limits.
+
+Recovery
+--------
+
+``flow/common/recover.tcl`` reads the level's latest database (and its SPEF
+once it is routed) and writes a new database, DEF and SPEF with a list of the
+swaps. It loads SS and FF as two corners in the ``flow`` mode, in which
+``scan_en`` is free, so that the paths of both sign-off modes are timed.
+
+These cells are never swapped:
+
+- every register, because ``scan_en`` reaches the SE pin of every register
+  and a register swap moves the scan enable's arcs in the tile's views, and
+  because a register's clock pin load moves the clock arrival of its
+  neighbours on the same leaf;
+- every cell with an output in the clock network, the clock gate included;
+- every cell on a path from an input port (the clock aside) to the first
+  registers or from the last registers to an output port, found by the fan-out
+  and fan-in cones of the ports, together with every other load on a net of
+  those cones.
+
+Every other LVT or SLVT cell is a candidate when a master of the same size
+exists at a lower threshold. Candidates are taken in order of their worst
+setup slack, the largest first. An SLVT cell is tried at RVT and then at LVT,
+an LVT cell at RVT. After each swap the timer updates incrementally, and the
+swap stands only if every pin checked keeps its setup and hold slack, worst
+over SS and FF, above its floor. The pins checked are the cell's own, the
+outputs of its drivers (whose load changes) and the outputs of its loads
+(whose slew changes). A pin's floor is its own slack before the swap, or the
+margin if that is lower, and never below the design's worst slack before
+recovery.
+
+A swap also changes slews further away. After the last swap every path that
+fell below the design's worst slack before recovery is repaired: the swaps on
+the path and on the cells up to two nets away are taken back one at a time,
+the nearest first, and each stays taken back only if the path gains. The stage
+fails, and writes nothing, if the worst setup or hold slack or the total
+negative slack is then worse than before.
+
+The margins are 10 ps for setup and 5 ps for hold. The setup margin covers,
+with room to spare, the difference between the stage's own timing (the
+``flow`` mode on the router's extraction) and sign-off timing (the
+functional mode on OpenROAD's extraction), which was 4.1 ps on the routed
+tile (+6.2 ps against +10.3 ps). The hold margin equals the flow's own hold
+repair margin, so that recovery never takes a path below what repair left.
+
+Masters of one function and drive share their footprint across the three
+flavors, so a swap needs no new placement and, on a routed database, no new
+routing. Only the GDS must be written again.
+
+``make recover-<level>`` runs the stage on the level's latest database, then
+the Vt report, sign-off timing of the level alone in both modes at SS and FF
+(as in Flat timing across the hierarchy), and for the tile its SS and FF
+timing views, each before and after. The views must agree on every port arc
+within print rounding. The clock pin's minimum period is left out of that
+comparison, because it is the tile's own register-to-register limit.
+
+Tile trial
+----------
+
+The run tile_recovery_trial took the routed tile of the first whole sign-off
+run through ``make recover-lbm_tile`` in 6 minutes at four threads. It
+swapped 14,029 of 29,167 candidates (10,439 LVT to RVT, 1,859 SLVT to RVT and
+1,731 SLVT to LVT).
+
+=============================== ============== ==============
+Figure                          Before         After
+=============================== ============== ==============
+Counted cells                   58,641         58,641
+RVT                             43.9%          64.9%
+LVT                             39.1%          24.2%
+SLVT                            17.0%          10.9%
+Leakage at TT, RVT cells        3.16 uW        4.00 uW
+Leakage at TT, LVT cells        21.08 uW       14.84 uW
+Leakage at TT, SLVT cells       78.73 uW       59.82 uW
+Leakage at TT, total            102.97 uW      78.66 uW
+Setup WNS, func, SS             +10.27 ps      +10.28 ps
+Hold, func, SS                  +16.54 ps      +16.54 ps
+Hold, func, FF                  +5.94 ps       +5.94 ps
+Hold, shift, SS                 +65.85 ps      +65.85 ps
+Hold, shift, FF                 +29.58 ps      +29.58 ps
+Setup WNS, stage timer, SS      +6.21 ps       +6.22 ps
+Hold, stage timer, SS and FF    +6.24 ps       +6.24 ps
+=============================== ============== ==============
+
+Recovery saved 24% of the tile's leakage at TT. The TNS stayed 0 in every mode
+and corner, and the SS and FF views kept every port arc. Most of the leakage
+left is in SLVT cells: 602 registers and 655 port path cells are kept by rule,
+and about 5,100 cells of the multiplier and tree paths have no slack to give.
+
+The top has not been recovered, because it is not routed yet.

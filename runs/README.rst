@@ -22,6 +22,7 @@ tile_12_stage         69f8469   cts         +7.3      0          +18.3   not run
 tile_12_stage         69f8469   grt         +4.3      0          +20.5   0         not run   8,974
 tile_routed           097540c   route       +5.3      0          +5.6    0         0         8,983
 tile_signoff_1        bf8d851   route       +10.3     0          +5.9    0         0         8,956
+tile_recovery_trial   d3463ab   recover     +10.3     0          +5.9    not run   not run   8,956
 top_macro_clock_slew  c816bad   place       -2,654.3  not read   -7.9    not run   not run   not read
 top-pipeline          e34b11e   place       -2,587.4  -3,758,687 +25.6   not run   not run   not read
 top-pipeline          e34b11e   place       -604.2    -1,306,193 +23.7   not run   not run   not read

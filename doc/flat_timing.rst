@@ -65,13 +65,14 @@ with the stage named.
 Targets
 -------
 
-=========================== ==================================================
-Target                      Result
-=========================== ==================================================
-``make flat-timing``        the top with its tiles, in ``build/vt/flat/lbm_top``
-``make flat-timing-<level>`` one level with its blocks, in
-                            ``build/vt/flat/<level>``
-=========================== ==================================================
+============================== ===============================================
+Target                         Result
+============================== ===============================================
+``make flat-timing``           the top with its tiles, in
+                               ``build/vt/flat/lbm_top``
+``make flat-timing-<level>``   one level with its blocks, in
+                               ``build/vt/flat/<level>``
+============================== ===============================================
 
 ``build/vt/flat/<level>/<level>_summary.txt`` holds the table, and each
 session leaves ``<view>_<mode>_<corner>.log`` with its worst paths.
@@ -80,21 +81,25 @@ Status
 ------
 
 The top ends at placement, before its clock tree, so ``make flat-timing``
-fails with ``lbm_top ends at stage place, before its clock tree``. The script
-was run on the routed tile alone (``make flat-timing-lbm_tile``), with these
-figures in ps. The flat sessions of the placed top read the four tile SPEFs
-under their instance paths and stopped, as they must, on the top's clock net,
-which has no parasitics before the tree.
+fails with ``lbm_top ends at stage place, before its clock tree``. On an
+earlier placed top, a flat session in the functional mode at SS read the four
+tile SPEFs under their instance paths and then stopped on 13,416 pins without
+parasitics, none of them inside a tile and the first of them register clock
+pins on the top's clock net, which has no wires before the tree. The
+comparison with the views has therefore not been run.
 
-====== ====== ========= ====== =========
-Mode   Corner WNS       TNS    Hold
-====== ====== ========= ====== =========
-func   SS     +10.92    0      +19.80
-func   FF     +130.26   0      +6.08
-shift  SS     +2871.36  0      +44.85
-shift  FF     +2923.84  0      +22.04
-====== ====== ========= ====== =========
+The routed tile alone (``make flat-timing-lbm_tile``) gives the figures below
+in ps, in 75 seconds at four threads. They agree with the sign-off run of the
+same layout (+10.3 ps setup, +5.9 ps hold).
 
-A SPEF cut short at a net boundary was seen to fail the check (50,290 loaded
-nets without parasitics). The comparison with the views has not been run,
-because the top has no clock tree yet.
+====== ====== ========== ====== =========
+Mode   Corner WNS        TNS    Hold
+====== ====== ========== ====== =========
+func   SS     +10.27     0      +16.54
+func   FF     +135.03    0      +5.94
+shift  SS     +2,845.66  0      +65.85
+shift  FF     +2,914.40  0      +29.58
+====== ====== ========== ====== =========
+
+A tile SPEF cut short at a net boundary was seen to fail the check, with
+50,290 pins on loaded nets without parasitics.

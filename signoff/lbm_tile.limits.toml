@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 13250.0

@@ -63,3 +63,7 @@ load_ff = 5.0
 figure = "timestep_fill_cycles"
 value = "bench_timestep_cycles - 2048 / bench_tiles"
 max = 28
+
+[[goal]]
+figure = "die_area_um2"
+max = 273700.0

@@ -174,6 +174,100 @@ The tile routes on M1 to M6 and carries its grid up to horizontal M6 straps
 (0.288 um wide, VDD and VSS alternating every 2.7 um), which are its supply
 pins.
 
+Wire reach in one cycle
+-----------------------
+
+The top's transport hops are register-to-register paths of repeated wire,
+with at most a select in front of the capturing register. How far such a
+wire carries in one 680 ps cycle at SS was measured by ``make wire-reach`` at
+commit f3fcf4d. The run times paths from an ``SDFHx1_ASAP7_75t_R`` through n
+repeaters, each driving one segment, into a second ``SDFHx1_ASAP7_75t_R``, for
+every n up to 1,600 um of wire. It uses the SS libraries of the three Vt
+flavors, the flow's resistance and capacitance per um of each layer, a via
+stack from M1 at both ends of each segment, an ideal clock with 20 ps of setup
+uncertainty, and the 5% late derate on cells and wires. The reach is the
+length at which the slack crosses zero, interpolated between the longest path
+that meets and the shortest that fails. Spacings from 50 to 300 um were swept
+in steps of 25 um. The table gives, for each layer and repeater, the spacing
+with the longest reach at 5% OCV among those whose slews stay within the
+libraries' limit of 320 ps. The delay per 100 um is that of one stage without
+the derate.
+
+===== ============ ============ ============ ============ ============
+Layer Repeater     Spacing (um) Delay per    Reach (um)   Reach at 5%
+                                100 um (ps)               OCV (um)
+===== ============ ============ ============ ============ ============
+M5    BUFx4 LVT    175          70.7         777          737
+M5    BUFx8 LVT    150          61.7         911          863
+M5    BUFx12f LVT  125          50.2         1,079        1,020
+M5    BUFx4 SLVT   150          63.1         893          847
+M5    BUFx8 SLVT   150          54.5         1,025        971
+M5    BUFx12f SLVT 100          45.0         1,196        1,130
+M6    BUFx4 LVT    225          61.8         888          843
+M6    BUFx8 LVT    175          51.6         1,087        1,031
+M6    BUFx12f LVT  150          41.2         1,312        1,240
+M6    BUFx4 SLVT   200          54.4         1,036        983
+M6    BUFx8 SLVT   175          45.2         1,235        1,170
+M6    BUFx12f SLVT 125          36.6         1,468        1,387
+M7    BUFx4 LVT    250          55.5         989          939
+M7    BUFx8 LVT    200          47.4         1,185        1,123
+M7    BUFx12f LVT  175          38.2         1,417        1,340
+M7    BUFx4 SLVT   200          49.2         1,146        1,087
+M7    BUFx8 SLVT   175          41.6         1,341        1,271
+M7    BUFx12f SLVT 150          34.1         1,579        1,493
+===== ============ ============ ============ ============ ============
+
+The flip-flop's clock to output is 68 ps into a BUFx4 and 86 ps into a
+BUFx12f, whose input loads the flop's weak output. Its setup time grows with
+the slew at D, from 48 ps at 53 ps of slew to 74 ps at 206 ps. On M5,
+spacings of 275 um and more break the slew limit with each of the six
+repeaters.
+
+The hops below are Manhattan lengths in this floorplan. A pair's registers
+stand at the middle of its channel (y = 241.8 um in the lower row, 326.8 um
+in the upper row and 121.9 um for direction 18), and the strip's registers on
+its centre line (y = 181.8 um), with W0 in the channel east of its tile and
+R1 in the channel west of it. A register at the far end of a channel adds
+42 um.
+
+================ ================================================ ===========
+Hop              From and to                                      Length (um)
+================ ================================================ ===========
+W0 to W1         the tile's east edge to the strip below the      up to 392
+                 pair's column
+W1 to W2         the strip to the pair's write register           60 or 145
+W0 to W2         the tile's east edge to the pair's write         60 to 537
+                 register, in one cycle
+R0 to R1         the pair's select register to the strip at the   60 to 537
+                 tile's west edge
+R1 to the tile   the strip to an ``f_in`` pin                     up to 187
+A to A1          a controller at the west end of the strip to     up to 582
+                 the request registers of the 19 pairs
+A to A1          a controller at the middle of the strip to the   up to 351
+                 request registers of the 19 pairs
+================ ================================================ ===========
+
+Each hop fits in one cycle with repeaters, and none needs an added transport
+stage for its wire. The longest, the request fan-out from a controller at the
+west end of the strip (582 um), is shorter than the least reach in the table
+at 5% OCV (737 um, BUFx4 LVT on M5). With BUFx8 SLVT on M6 and M7 it leaves
+about 280 ps for clock skew and for the selects in front of R1 and W1. The
+wire from W0 to W2 would fit in one cycle without W1, and R1 can stand at the
+tile. Between the tiles, R1 to the tile runs down a channel without rows, as
+one repeater in the strip and an unbroken wire. A 200 um stage of BUFx8 SLVT on M5 takes 116 ps,
+which with the flop's 72 ps is well inside the 408 ps that the tile's input
+budget leaves to the top. The request fan-out hangs a branch on its trunk at
+each of the ten pair channels, one per 51 um, and a BUFx4 at each branch adds
+0.5 fF to a segment of 17 to 40 fF. That load was not timed.
+
+The run leaves out the clock tree. Its skew, and the derate of the launching
+and capturing branches (about 10 ps for each 100 ps of branch that the two
+registers do not share), come on top of the 20 ps uncertainty. The wires take
+the flow's single set of layer values at every corner, without crosstalk or
+detours. M4, which carries the strip's east to west wires together with M6,
+was not timed. Its resistance per um is 5% above that of M5 and its
+capacitance 10% above.
+
 Pins
 ----
 

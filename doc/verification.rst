@@ -144,3 +144,132 @@ products, so their ``scan_out`` stays unknown in the functional mode. At
 the tile 10 of the 11 outputs are unknown, and at the top 10 of its own 17
 chains and every tile chain. Ending each chain on a register that the reset
 sets (a valid bit or a state register) would clear it.
+
+Clock tree and utilization
+--------------------------
+
+Two measurements of each level's latest layout (``build/<level>/final.odb``
+and ``final.def``) stand beside the checks above. Neither rebuilds the
+layout, and both run with ``CLOCK_THREADS`` (default 4).
+
+=========================== ============================================= ==================
+Target                      Input                                         Run time
+=========================== ============================================= ==================
+``clock-tree-<level>``      ``final.odb``                                 25 s (tile), 41 s
+                                                                          (top)
+``utilization-<level>``     ``final.def``, and at the tile also           5 s each
+                            ``2_floorplan.def``
+=========================== ============================================= ==================
+
+The clock tree report loads the level as the layout stages do, with the
+SS and FF corners, the tile's timing views at the top, and the SDC read again
+against the built tree, once in the functional and once in the shift mode. A
+routed database is extracted in the same session and timed through the SPEF
+written beside the report, because the route stage's own SPEF can be replaced
+by a later run of that stage while ``final.odb`` stays as it was. Earlier
+stages are timed on estimated wires, as the flow times them.
+
+Each clock is followed from its port through buffers, inverters and clock
+gates to its sinks. At every flip-flop clock pin the arrival of the active
+edge is the midpoint of its early and late values, which is the arrival
+without derating because the derates are symmetric. For each clock, corner
+and mode the report gives the minimum, mean and maximum arrival, the skew
+(maximum less minimum) and the worst late slew at the sinks and at any pin of
+the tree. The arrival at every SRAM clock pin is listed. At every tile clock
+pin the tile's own tree is added from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of pin ``clk`` in the tile's view, at the slew
+measured at the pin. These tables give the earliest early and the latest late
+arrival inside the tile, so the report shows the range of the tile's
+flip-flops, not their mean. The port registers are the nearest registers to
+every stream and APB port at the top, and to every ``f_in``, ``f_out`` and
+``coef`` port at the tile, found through the logic of each port's fan-in or
+fan-out. Ports that reach only other ports (some ``apb_prdata`` bits decode
+``apb_paddr`` alone), have no load or are driven by tie cells have no
+register and are counted apart. The specification has no clock tree plan
+yet, so the limits are defaults and make variables:
+
+============================================= ============================== ======================
+Limit                                         Where                          Variable
+============================================= ============================== ======================
+skew at most 60 ps                            flip-flops of each clock, SS   ``CLOCK_SKEW_MAX``
+                                              and FF
+slew at most 80 ps                            every pin of the tree, SS      ``CLOCK_SLEW_MAX``
+within max(5% of the mean arrival, 30 ps) of  every port register, SS and FF ``CLOCK_PORT_SHARE``,
+the mean flip-flop arrival of its clock                                      ``CLOCK_PORT_FLOOR``
+============================================= ============================== ======================
+
+The target prints one verdict line per check and fails if a limit is missed,
+a clock has no buffer or inverter, a flip-flop gets no arrival of its edge, a
+port reaches no register, a tile view lacks its tree tables, or a report
+section is missing or has a line that cannot be parsed. ``CLOCK_STAGE``
+(``place``, ``cts``, ``grt`` or ``route``) measures that stage's database in
+place of the latest. SRAM and tile arrivals are reported, not judged.
+
+The report uses the router's timer, which passes both clock edges through
+the tile's clock gate in the shift mode. OpenROAD's timer, with ``scan_en``
+held at 1, passes only the falling transition through that gate. The gate's
+Liberty view gives a conditional fall arc, whose condition is then true,
+beside an unconditional arc, and that timer appears to drop the unconditional
+one. In that timer all 9,395 flip-flops of the tile get no rising clock edge
+in the shift mode.
+
+Utilization counts the standard cells against the real outline. The die
+polygon is read from the DEF's ``DIEAREA`` (the top's L has six corners), and
+the core polygon is the die drawn in by the core margin. The free area is
+the area of the placement rows less any part of them under a keep-out (a
+macro with the level's halo, or a hard placement blockage). At the top the
+rows were cut at the halos and removed from the channels and beside the tile
+row, so the core polygon less its keep-outs is also given.
+
+====== ==================================================================
+Figure Meaning
+====== ==================================================================
+(a1)   every standard cell, over the free area
+(a2)   standard cells without fill and decap (taps counted), over the free
+       area
+(a3)   standard cells without taps, fill and decap, over the free area
+(a4)   the cells of (a3), over the core polygon less its keep-outs
+(b)    the cells of (a3) and the macros, over the die polygon
+====== ==================================================================
+
+The specification's 66% is figure (a3) on the floorplan, where the outline
+is sized from the synthesized cells with every flip-flop counted as its scan
+version (8,393.0 um2 over 12,726.4 um2 of rows, 65.95%, which the README's
+table gives as 66.0%). The sign-off command's 70.4% is figure (a2) on the
+routed tile: 8,894.9 um2 of cells after the tree, hold and repair buffers,
+plus 60.8 um2 of taps, over the same rows (70.37%). The target is therefore
+held on the tile's floorplan, within 1 point (``UTILIZATION_TOLERANCE``) as
+the floorplan check in CI holds it, and the latest layout is measured beside
+it without a limit. The top has no utilization target.
+
+Runs of these targets on the tile's routed layout (the layout of the tile's
+first whole sign-off run), its placement, and the top's latest layout
+(stage ``place``):
+
+=============================================== ======================================================
+Run                                             Result
+=============================================== ======================================================
+``make clock-tree-lbm_tile``                    pass, 14 checks. Skew 9.1 ps at SS (207.2 to 216.2 ps)
+                                                and 8.1 ps at FF (121.0 to 129.1 ps), equal in both
+                                                modes. Worst slew at SS 44.9 ps at a leaf buffer input,
+                                                39.4 ps at the sinks. The 850 port registers lie -4.5
+                                                to +3.5 ps from the mean at SS and -2.8 to +3.6 ps at
+                                                FF, against 30 ps. 232 buffers and the clock gate in
+                                                6 levels.
+``make clock-tree-lbm_tile CLOCK_SKEW_MAX=5``   fail, 4 of 14 checks (the skew lines)
+``make clock-tree-lbm_tile CLOCK_STAGE=place``  fail, 12 of 14 checks. No clock tree, skew 7,227.7 ps
+                                                and slew 88,669.2 ps at SS
+``make clock-tree-lbm_top``                     fail, 20 of 24 checks. ``clk`` and ``pclk`` have no
+                                                tree yet, so every skew, slew and port register
+                                                check fails.
+``make utilization-lbm_tile``                   pass, (a3) 65.95% on the floorplan. On the routed tile
+                                                (a1) 100%, (a2) 70.37%, (a3) 69.89%, (b) 67.14%.
+``make utilization-lbm_tile``                   fail, 65.95% against 66% within 0.01
+``UTILIZATION_TOLERANCE=0.01``
+``make utilization-lbm_top``                    no target. (a2) 19.72%, (a3) 18.27% of 56,571.8 um2 of
+                                                rows, (a4) 9.58% of 107,934.8 um2, (b) 51.69% of the
+                                                225,762.9 um2 die.
+=============================================== ======================================================
+
+Not checked: the top's tree, which is not built yet, and the SRAM and tile
+clock arrivals, which have no limit.

@@ -84,8 +84,9 @@ foreach bank $banks {
 }
 
 # rows stop at the macro halos; beside the tiles rows are kept only west of
-# the tile row and in the channels of the pairs there, so that the plain
-# channels carry wires only and no logic drifts east of the data flow
+# the tile row, in the channel east of each tile, where its result registers
+# stand at its output pins, and in the channels of the pairs there, so that
+# no logic drifts east of the data flow
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 set tile_row_west [[$block findInst [lindex $lanes 0 1]] getBBox]
 set tile_row_west [$tile_row_west xMin]
@@ -99,6 +100,10 @@ foreach bank $banks {
   if {[$box yMax] <= $notch_south} {
     lappend south_channels [expr {[lindex $bank 1] eq "a" ? [$box xMax] : [$box xMin]}]
   }
+}
+foreach tile $lanes {
+  set east [[[$block findInst [lindex $tile 1]] getBBox] xMax]
+  lappend south_channels $east [expr {$east + [ord::microns_to_dbu $tile_channel]}]
 }
 set south_channels [lsort -integer $south_channels]
 foreach row [$block getRows] {
@@ -123,10 +128,13 @@ foreach row [$block getRows] {
 
 # the margins between the macro rows and the die edge are too narrow for the
 # wires that the router would run along them, so they are closed
+# The north one starts half a row above the core's edge, because the grid
+# builder leaves out any rail that an obstruction touches, and the rows in
+# the channels between the banks lost their top VSS rail.
 set tech [$block getTech]
 set die [$block getDieArea]
 set tile_box [[$block findInst [lindex $lanes end 1]] getBBox]
-set bank_top [ord::microns_to_dbu [expr {$upper_y + $bank_height}]]
+set bank_top [ord::microns_to_dbu [expr {$upper_y + $bank_height + 0.135}]]
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[$tech findLayer $max_route_layer] getRoutingLevel]} continue
   odb::dbObstruction_create $block $layer $tile_row_west [$die yMin] [$tile_box xMax] [$tile_box yMin]

@@ -42,6 +42,13 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# The layout stages time scan_en's paths as the shift mode does, because in
+# the functional mode it is held low. At the core period they would take
+# every scan multiplexer's select (16,000 endpoints) into setup repair.
+if {$mode eq "flow"} {
+  set_max_delay 5000.0 -from [get_ports scan_en]
+}
+
 # Before the tree is built the clock net has no buffers, and its slew of
 # about 25 ns at the macros' clock pins sends the timing views of the tiles
 # and SRAMs far off their tables (-950 ps of hold at every tile output). The
@@ -118,8 +125,8 @@ set_output_delay {*}$apb_outside -min 0.0 $scan_apb_out
 # In the functional mode scan_en holds every scan multiplexer on its data
 # input, so no value from scan_in is taken and scan_out is not read. The
 # scan paths are still bounded, by the shift period, so that they stay
-# constrained.
-if {$mode eq "func"} {
+# constrained. The layout stages bound them the same way.
+if {$mode in {func flow}} {
   set_max_delay 5000.0 -from [get_ports scan_in*]
   set_max_delay 5000.0 -to [get_ports scan_out*]
 }

@@ -8,6 +8,8 @@ set min_clock_layer M4
 set scan_not_last {}
 set scan_reset {}
 set scan_reset_edges {}
+set signal_wire_layers {}
+set max_wire_length 0
 source flow/$level/settings.tcl
 set_thread_count $::env(THREADS)
 
@@ -73,4 +75,7 @@ proc read_sdc_against_tree {} {
 }
 
 source $platform_dir/setRC.tcl
+if {[llength $signal_wire_layers]} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
 set_dont_use $dont_use_cells

@@ -2,13 +2,23 @@ source flow/common/load.tcl
 
 # first placement, for the scan order
 global_placement -density $place_density
+if {[file exists flow/$level/pin_registers.tcl]} {
+  source flow/$level/pin_registers.tcl
+}
 source flow/common/scan_stitch.tcl
 
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup
+detailed_placement
+
+# Legalizing moves repeaters that stood over macros by up to hundreds of
+# microns, so the repair runs once more on the legal placement.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -18,6 +18,9 @@ set tile_channel 12.0
 # direction and buffer of a bank, and lane of a tile, from the instance names
 set bank_name_pattern {pair\D*(\d+)\D.*\.u_bank_([ab])}
 set tile_name_pattern {tile\D*(\d+)}
+set result_name_pattern {^u_feeder\.result\\?\[(\d+)}
+set input_name_pattern {^u_feeder\.tile_input\\?\[(\d+)}
+set input_valid_pattern {^u_feeder\.tile_input_valid\\?\[(\d+)}
 
 set macro_halo {1.08 0.54}
 set tap_distance 25
@@ -31,6 +34,11 @@ set mesh_width 1.6
 # placement
 set place_density 0.55
 
+# Long nets of the top run on M4 and M5, whose resistance is about half the
+# platform's average, and are cut for repeaters at 200 um.
+set signal_wire_layers {M4 M5}
+set max_wire_length 200
+
 # routing
 set min_route_layer M2
 set max_route_layer M7
@@ -40,3 +48,11 @@ set scan_chains {{clk 44 16} {pclk 60 1}}
 set scan_max_length 1000
 set scan_reset {{rst_n 0} {presetn 0}}
 set scan_reset_edges {clk 59 pclk 4}
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin 5.0
+
+# global route
+set route_adjustment 0.25

@@ -61,6 +61,15 @@ verdict placement $failed $result
 
 # timing at SS in the functional mode
 set_wire_rc -clock -layer M5
+
+# before the tree, macros' clock pins get a built tree's slew, as in the
+# layout stages, or their timing views read far off their tables
+if {!$tree_built && [llength $macros]} {
+  set macro_clocks [get_pins -of_objects [get_cells [lmap inst $macros {$inst getName}]] -filter "name == clk"]
+  foreach scene [get_scenes] {
+    set_assigned_transition -scene [get_name $scene] 30.0 $macro_clocks
+  }
+}
 if {$::env(PARASITICS) eq "extracted"} {
   read_spef $::env(SPEF)
 } else {

@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-THREADS ?= 6
+THREADS ?= 8
 PYTHON ?= python3
 ABSTRACT_SOURCE ?= route
 export FLOW_HOME ?= /opt/orfs/flow

@@ -28,8 +28,8 @@ Bank word              one direction of the eight sites of an address
 Bank address           16 z + y
 Tiles                  ``N_TILES``, 8 or 4, set to 4 by the first synthesis
 Tile datapath          19 distributions of one site in and out per cycle
-Planned cells          34,000 a tile, 30,000 of the top's own, 302,000 in all
-                       with eight tiles
+Planned cells          53,300 a tile, 40,300 of the top's own, 253,500 in all
+                       with four tiles
 Planned flip-flops     about 9,000 a tile, 10,500 of the top's own
 Synthesized cells      53,300 a tile, 40,300 of the top's own with four tiles,
                        253,500 in all
@@ -44,6 +44,13 @@ plus the top's own cells) lies nearer to 300,000. The first synthesis gave
 253,500 cells with four tiles and 470,600 with eight (44,300 of the top's own),
 so ``N_TILES`` is 4. The ID register reports ``N_TILES``, and the top
 testbench prints it beside the timestep figure.
+
+The plan follows the first synthesis. The first estimate of 34,000 cells a
+tile and 30,000 of the top's own did not count the inverters that the scan
+flip-flops and full adders need (their outputs are inverted only, about 11,800
+a tile), nor the four 2,432-bit register banks of the select, transport and
+write stages at the top. The locked cell limits are ceilings at twice the
+first estimate, because synthesis settings move the count by about half.
 
 With eight tiles, each of the 19 banks of the read buffer returns one word in
 every cycle of a timestep and each bank of the write buffer takes one, 2,432

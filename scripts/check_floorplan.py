@@ -180,6 +180,8 @@ def main():
         if match:
             current = int(match[1])
             chains[current] = [match[2], int(match[3]), 0]
+        elif line.startswith("plan "):
+            current = None
         elif line.strip() and current is not None:
             chains[current][2] += 1
     planned = sum(int(count) for count in re.findall(r"^plan \S+ \S+ (\d+)$", args.chains.read_text(), re.M))

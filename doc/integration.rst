@@ -4,85 +4,179 @@ Baskunchak-LBM integration notes
 The subsystem is integrated as one hard block, ``lbm_top``, which contains
 four instances (``N_TILES``) of the hardened tile ``lbm_tile`` and 38
 ``fakeram_256x128`` macros. The chip carries 16 such blocks. The block is
-L-shaped, with all its pins on the west edge, and it takes its supply from a
-bump array on M9. Figures marked as estimates have not yet been measured on
-a routed layout.
-
-Clocks and resets
------------------
-
-========= ============ ============== ===========================================
-Port      Functional   Scan shift     Notes
-========= ============ ============== ===========================================
-clk       680 ps       5.0 ns         core clock, drives the SRAMs and the tiles
-pclk      10 ns        5.0 ns         APB clock, asynchronous to ``clk``
-rst_n     40 ns low    40 ns low      core reset, active low, asynchronous
-presetn   40 ns low    40 ns low      APB reset, active low, asynchronous
-========= ============ ============== ===========================================
-
-The block synchronizes each reset in its own domain. The resets may be
-asserted and released in any order and at any time, and either may be
-asserted alone. The chip must hold each one low for at least the minimum
-length given, which is about 59 ``clk`` periods for ``rst_n``. The effect of each
-reset is given in the interface document, section Resets.
-
-The block has no clock divider, PLL or generated clock. The tiles gate their
-own clocks inside their macros.
-
-Port timing
------------
-
-Budgets are given as input and output delay relative to the clock at the
-block's pin. The stream engine on the chip is placed next to the west edge.
-
-=================== ========= ============ ============ ========================
-Ports               Clock     Input delay  Output delay Margin in the block
-=================== ========= ============ ============ ========================
-``s_axis_*``        clk       272 ps       272 ps       388 ps, less setup
-``m_axis_*``        clk       272 ps       272 ps       388 ps, less setup
-``apb_*``           pclk      4.5 ns       4.5 ns       5.5 ns
-=================== ========= ============ ============ ========================
-
-The margin in the block is the period less the budget and the 20 ps setup
-uncertainty. The budgets assume that the chip's clock reaches the stream
-engine's registers and the block's ``clk`` pin at the same time, and the
-same for ``pclk`` and the APB master. The block's port registers sit next to
-their pins. Timing in the block is signed off at SS (0.63 V, 100 C) for setup
-and at SS and FF for hold, with 5% OCV. ``scan_en`` is static in each mode.
-In the shift mode the scan ports take the stream ports' share of the period
-(272 / 680) as input and output delay, 2.0 ns of the 5.0 ns shift period.
+L-shaped, with all its signal pins on the west edge, and it takes its supply
+from a bump array on M9. The tile is routed and its views are built and
+checked. The top is not yet routed, so its views are not yet built, and its
+figures here are either design values or marked as not yet measured.
 
 Outline and pins
 ----------------
 
-The outline is an L whose bounding box is twice as wide as tall. The
-northeast corner, 35% of the width and half the height, is left out for the
-chip's HBM PHY. The first estimate of the bounding box, made for eight tiles, is 780 by 390
-um, with the notch beyond x = 507 um and y = 195 um. These figures are
-estimates until the outline is fixed at RTL freeze, and the floorplan
-document gives the fixed values.
+The outline is an L with a bounding box of 739.80 x 369.90 um. The notch for
+the chip's HBM PHY starts at x = 480.87 um and y = 184.95 um and holds no
+cell, macro, pin or wire of the block. The block routes signals on M1 to M7
+and power on M8 and M9, so the chip can route nothing over it. The floorplan
+document gives the derivation (section Outline).
 
-Every signal, clock, reset and scan pin is on the west edge. No pin sits on
-either edge of the notch, and the notch holds no cell, macro or wire of the
-block. The block routes signals on M1 to M7 and power on M8 and M9, so the
-chip can route nothing over it.
+Every signal pin is on the west edge, on M4 or M6, in five groups. Within a
+group the pins follow the dictionary order of their names from south to
+north. The north edge, the east edge, the south edge and both notch edges
+carry no pin.
 
-The tile measures 81.4 by 162.8 um in its first layout, which is not yet
-final. It is an internal macro of the block, and the chip does not place it. Its views are handed off for the
-block's own review.
+=================== =====================================================
+West edge y (um)    Pins
+=================== =====================================================
+4.00 to 109.95      ``scan_en``, ``scan_in[60:0]``, ``scan_out[60:0]``
+112.95 to 181.95    ``s_axis_tdata[255:0]``, ``s_axis_tlast``,
+                    ``s_axis_tready``, ``s_axis_tvalid``
+182.95 to 186.95    ``clk``, ``rst_n``
+187.95 to 256.95    ``m_axis_tdata[255:0]``, ``m_axis_tlast``,
+                    ``m_axis_tready``, ``m_axis_tvalid``
+259.95 to 365.90    ``apb_*``, ``pclk``, ``presetn``
+=================== =====================================================
+
+The clock and the core reset sit level with the transport strip, between the
+two stream ports. The supply pins are the bumps described under Supply.
+
+Tile macro
+----------
+
+The tile is an internal macro of the block, and the chip does not place it.
+Its views are handed off for the block's own review. It measures 81.378 x
+162.81 um, routes on M1 to M6 and is obstructed on those layers, so that the
+top routes M7 over it. Its supply pins are its M6 straps, 0.288 um wide,
+with VDD and VSS alternating every 2.7 um.
+
+===== ====== ==============================================================
+Edge  Layer  Pins, in order
+===== ====== ==============================================================
+west  M4     ``f_in_valid``, then ``f_in[0]`` to ``f_in[303]``, south to
+             north
+east  M4     ``f_out_valid``, then ``f_out[0]`` to ``f_out[303]``, each
+             level with the ``f_in`` bit of the same index
+north M5     ``scan_in[0]`` to ``scan_in[10]``, ``coef[0]`` to
+             ``coef[119]``, ``scan_en``, ``clk_en``, ``clk``, ``rst_n``,
+             ``coef[120]`` to ``coef[239]``, ``scan_out[0]`` to
+             ``scan_out[10]``, west to east
+===== ====== ==============================================================
+
+The pins of each edge are spread evenly between points 2 um from its
+corners.
 
 Supply
 ------
 
-The block has one supply pair, VDD and VSS, at 0.63 V (SS), 0.7 V (TT) and
-0.77 V (FF). It is fed from bumps on M9 at the pitch given in the floorplan
-document. The static IR drop is at most 3% of the supply, of which 2% is
-spent at the top level and 1% inside each tile, counted with every SRAM at
-3 mW while accessed. The chip's drop to the bumps is not part of this share.
+The block has one supply pair, VDD and VSS. It is timed at the corners of
+the kit's libraries.
+
+====== ======== ============ =================================
+Corner Supply   Temperature  Use
+====== ======== ============ =================================
+SS     0.63 V   100 C        setup and hold at 680 ps
+TT     0.70 V   25 C         leakage and the tile's TT view
+FF     0.77 V   0 C          hold
+====== ======== ============ =================================
+
+As an integration assumption the bumps stand 40 um apart in both
+directions, in columns that alternate between VDD and VSS. Each bump is a
+1.6 x 16 um pin on an M9 strap of its own supply, and the M8 and M9 mesh
+below has 1.6 um straps at a pitch of 16 um. The static IR drop is at most
+3% of the supply, of which 2% is spent at the top level and 1% inside each
+tile, counted with every SRAM at 3 mW while accessed. The chip's drop to the
+bumps is not part of this share.
 
 The block draws its highest current during a run, when all 38 SRAMs are
 accessed in every cycle (114 mW for the SRAMs alone). The total power has not
 yet been measured.
+
+Clocks
+------
+
+========= ============ ============== ==========================================
+Port      Functional   Scan shift     Notes
+========= ============ ============== ==========================================
+clk       680 ps       5.0 ns         core clock, drives the SRAMs and the tiles
+pclk      10 ns        5.0 ns         APB clock, asynchronous to ``clk``
+========= ============ ============== ==========================================
+
+The clock uncertainty is 20 ps for setup and 8 ps for hold on both clocks in
+every mode. The block has no clock divider, PLL or generated clock. Each tile
+gates its own clock at the root of its tree, inside its macro.
+
+The insertion delay of the top's ``clk`` and ``pclk`` trees is to be
+measured after the top's clock tree is built. The tile's insertion delay,
+from its ``clk`` pin to its registers for a rising edge, is read from its
+Liberty views (``max_clock_tree_path`` and ``min_clock_tree_path``, written
+by ``make handoff-lbm_tile`` from an empty build at commit 91ecaf6). It
+counts no driver of the pin.
+
+====== =========================== ===========================
+Corner 20 ps slew at ``clk``       80 ps slew at ``clk``
+       (early, late)               (early, late)
+====== =========================== ===========================
+SS     191.6 ps, 220.3 ps          201.6 ps, 230.4 ps
+TT     142.7 ps, 164.3 ps          149.5 ps, 171.1 ps
+FF     113.9 ps, 133.2 ps          118.6 ps, 137.9 ps
+====== =========================== ===========================
+
+Resets
+------
+
+========= ======================= ============================================
+Port      Minimum low time        Notes
+========= ======================= ============================================
+rst_n     40 ns (4 ``pclk``       core reset, active low, asynchronous
+          periods, 59 ``clk``
+          periods)
+presetn   40 ns (4 ``pclk``       APB reset, active low, asynchronous
+          periods)
+========= ======================= ============================================
+
+The block synchronizes each reset in its own domain with two flip-flops. The
+resets may be asserted and released in any order and at any time, and
+either may be asserted alone. The same minimum holds in the shift mode,
+whose 5.0 ns clocks give more edges in 40 ns than the functional ``pclk``.
+The effect of each reset is given in the interface document, section
+Resets. The constraints bound each reset pin to its first synchronizer
+stage to one core period and check no hold there.
+
+Port timing
+-----------
+
+Budgets are input and output delays against the mean arrival of the
+clock at the block's own registers, which each SDC names as the reference
+pin of its port delays. The chip's clock must therefore reach the stream
+engine's registers at the same time as the block's registers, and the same
+holds for ``pclk`` and the APB master. The minimum input and output delays
+are 0 ps. The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every
+input and that every output drives 5 fF, as in the locked limits.
+
+====================== ========= ============== ============ =====================
+Ports                  Clock     Functional     Shift        Margin in the block,
+                                 in and out     in and out   functional
+====================== ========= ============== ============ =====================
+``s_axis_*``           clk       272 ps         2.0 ns       388 ps, less setup
+``m_axis_*``           clk       272 ps         2.0 ns       388 ps, less setup
+``apb_*``              pclk      4.5 ns         2.0 ns       5.48 ns, less setup
+scan, ``clk`` chains   clk       5.0 ns bound   2.0 ns
+scan, ``pclk`` chain   pclk      5.0 ns bound   2.0 ns
+====================== ========= ============== ============ =====================
+
+The margin in the block is the period less the budget and the 20 ps setup
+uncertainty. The stream engine on the chip is placed next to the west edge,
+and the block's port registers sit next to their pins. In the shift mode
+every port takes the stream ports' share of the period (272 / 680), 2.0 ns of
+5.0 ns. The ``clk`` chains use ``scan_in[59:0]`` and ``scan_out[59:0]``,
+with ``scan_en`` timed against ``clk``, and the ``pclk`` chain uses bit 60.
+In the functional mode ``scan_en`` is held at 0, and the scan paths are only
+bounded by the shift period. Timing is signed off at SS for setup and at SS
+and FF for hold, with 5% OCV.
+
+The tile's budgets are set from the top's floorplan. Its data ports
+(``f_in*``, ``f_out*``, ``coef*``, ``scan_in*``, ``scan_out*``) take 408 ps
+of the 680 ps period outside the tile, and ``clk_en``, ``rst_n`` and
+``scan_en`` take 272 ps, because they reach the clock gate at the root of its
+tree.
 
 Scan
 ----
@@ -90,7 +184,7 @@ Scan
 ============ ===== ==================================================
 Port         Dir   Description
 ============ ===== ==================================================
-scan_en      in    shift enable, 0 in functional mode
+scan_en      in    shift enable, 0 in the functional mode
 scan_in      in    ``11 N_TILES + 17`` chain inputs, 61 with four tiles
 scan_out     out   chain outputs, in the same order
 ============ ===== ==================================================
@@ -102,30 +196,105 @@ functional  0            ``clk`` 680 ps, ``pclk`` 10 ns
 shift       1            both at 5.0 ns
 =========== ============ =====================================
 
-Each chain holds at most 1,000 flip-flops of one clock domain. The last chain
-is clocked by ``pclk`` and all the others by ``clk``. The chain order is given
-in the interface document, section Top ports. In shift mode the SRAMs are not
-accessed and every tile clock gate is open.
+Chains 0 to 43 are the tiles' own, 11 for each tile, and chain ``11 t + n``
+is chain ``n`` of tile ``t``. Chains 44 to 59 hold the top's ``clk``
+registers, and chain 60 holds its ``pclk`` registers. Each chain holds at
+most 1,000 flip-flops of one clock domain (the tile's chains hold 854 and 855
+in the build of commit 91ecaf6). The chains are stitched in the layout, so
+only the final netlist shifts, and the RTL ties every ``scan_out`` bit low.
+In the shift mode the SRAMs are not accessed and every tile clock gate is
+open.
+
+SRAM model
+----------
+
+The kit provides ``fakeram_256x128`` as an abstract with a LEF and a single
+typical timing view (0.7 V, 25 C), and with no layout. The same view is used
+at every corner with a derate of 10% in place of 5%, so every figure on a
+path through an SRAM is an estimate. The block's GDS holds each SRAM as a
+black box with its LEF pins, and the testbench uses the behavioural model
+``tb/models/fakeram_256x128.v``.
+
+What the chip provides
+----------------------
+
+- ``clk`` at 680 ps and ``pclk`` at 10 ns, asynchronous, and both at 5.0 ns in
+  the shift mode, balanced to the block's mean register arrival as above.
+- Each reset low for at least its minimum, asserted at any time.
+- ``scan_en`` held at 0 outside the shift mode.
+- The stream engine next to the west edge, and an APB master, within the
+  port budgets.
+- VDD and VSS through bumps on the block's M9 pins at the assumed pitch, and
+  no routing over the block or in the notch.
+- The real SRAM macros' layout and timing views in place of the kit's
+  abstracts.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout. None of them has been
-built yet.
+``make handoff`` builds every level it needs from a clean checkout and
+collects the views into ``build/handoff``. It stops with a message, before
+building anything, while a level does not end at the route stage, and it
+fails on a missing or empty view. ``make handoff-lbm_tile`` and ``make
+handoff-lbm_top`` collect one level without the manifest.
 
-============ ================================ ===============================
-View         Top (``lbm_top``)                Tile (``lbm_tile``)
-============ ================================ ===============================
-LEF          abstract with the L outline      abstract
-GDS          merged, with the tiles           merged
-Liberty      SS, TT and FF                    SS, TT and FF
-netlist      routed, with the tiles and       routed
-             SRAMs as instances
-SPEF         routed                           routed
-SDC          functional and shift modes       functional and shift modes
-============ ================================ ===============================
+=========================== ================================================
+File                        Contents
+=========================== ================================================
+``lbm_tile.lef``            tile abstract, pins and obstructions on M1 to M6
+``lbm_tile.gds``            tile layout with the cells' layouts merged
+``lbm_tile_<corner>.lib``   tile timing views at SS, TT and FF, with the
+                            clock insertion delay as clock tree paths
+``lbm_top.gds``             top layout with the tiles' layouts merged and
+                            the SRAMs as black boxes
+``lbm_top_synth.v``         synthesized netlist, before scan insertion
+``lbm_top_final.v``         netlist of the routed layout
+``lbm_top.spef``            parasitics extracted from the routed layout
+``lbm_top_<mode>.sdc``      constraints of the modes ``func`` and ``shift``
+``MANIFEST.txt``            commit, then each file with its size and sha256
+=========================== ================================================
 
-The kit provides the SRAM macros as abstracts, with a LEF and a typical
-timing view only. The block's GDS therefore holds no layout inside the SRAMs,
-and its Liberty at SS and FF rests on the typical view derated by 10%, so its
-figures through the SRAMs are estimates.
+Both netlists hold the tiles and the SRAMs as instances of undefined
+modules, and neither has supply connections. The final netlist leaves out
+the physical cells (``TAPCELL*``, ``FILLER*`` and ``DECAP*``), which carry no
+logic. The platform's extraction rules hold one process corner, so one SPEF
+is written, and it serves the SS, TT and FF timing corners. The SDC of each
+mode is written by the timer from ``constraints/lbm_top.sdc`` with that mode
+selected, on the routed layout and its SPEF. Its port delays therefore name
+the reference pin found on that tree, and it needs none of the project's
+Tcl. On the routed tile and on the placed top, SDCs written in this way gave
+the same slack, endpoints and port paths as the source SDC in both modes.
+
+The tile's GDS and abstract are built by separate targets, so ``make
+handoff`` refuses them when they come from different routed databases. Two
+empty builds of the same tile sources at four threads (commits daeade7 and
+91ecaf6) gave different routings, with setup slack of +6.21 ps and +6.99 ps
+after routing, and therefore different GDS and Liberty files with the same
+LEF. A manifest thus identifies one build, and a rebuild is compared with
+its own database rather than with an earlier hand-off.
+
+The views are checked by the sign-off command as follows.
+
+================ ======================== ======================================
+View             Check                    Result
+================ ======================== ======================================
+tile LEF, .lib   ``rebuilt``, by ``make   4 of 4 items passed, at commit 91ecaf6
+                 handoff-check``          from an empty build
+tile LEF         ``lef``                  does not apply, because it is a check
+                                          of the cell and analog kinds, and on
+                                          ASAP7 it stops with "asap7 has no
+                                          deck for drawn layouts"
+tile LEF, .lib   ``macros`` of the top's  11 of 11 items passed on the top's
+                 configuration            latest placement, whose tile LEF has
+                                          the same sha256 (1c60481a)
+GDS              ``drc`` and ``lvs`` of   not run on the hand-off
+                 each level's sign-off
+top SDC          ``sdc``, ``constrained`` judged on the source SDC in the
+                 and ``exceptions``       top's sign-off, not on the written
+                                          one
+================ ======================== ======================================
+
+``make handoff-check`` writes the tile's LEF and its three Liberty views
+again from its routed database into ``build/handoff_check`` and runs the
+``rebuilt`` check on them against the handed-off files. The top's views have
+not been built, because the top ends at placement.

@@ -267,11 +267,8 @@ the same slack, endpoints and port paths as the source SDC in both modes.
 
 The tile's GDS and abstract are built by separate targets, so ``make
 handoff`` refuses them when they come from different routed databases. Two
-empty builds of the same tile sources at four threads (commits daeade7 and
-91ecaf6) gave different routings, with setup slack of +6.21 ps and +6.99 ps
-after routing, and therefore different GDS and Liberty files with the same
-LEF. A manifest thus identifies one build, and a rebuild is compared with
-its own database rather than with an earlier hand-off.
+empty builds of commit 91ecaf6 at four threads gave the same bytes in every
+tile view, so the manifest's sha256 identify the views of a commit.
 
 The views are checked by the sign-off command as follows.
 

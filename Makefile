@@ -27,7 +27,7 @@ lbm_top_RTL := $(wildcard rtl/*.sv)
 lbm_top_BLACKBOXES := lbm_tile
 lbm_top_MACROS := fakeram_256x128
 lbm_top_BLOCKS := lbm_tile
-lbm_top_LAST := place
+lbm_top_LAST := route
 
 -include $(wildcard flow/*.mk)
 
@@ -150,8 +150,9 @@ check_stage = $(or $(CHECK_STAGE),$($(1)_LAST))
 check-flow-%: build/%/$$($$(call check_stage,$$*)_FILE).odb
 	$(call layout_env,$*) $(call timing_env,$(call check_stage,$*)) SDC_MODE=func CORNERS="SS FF" \
 	  INPUT_DEF=build/$*/$($(call check_stage,$*)_FILE).def SPEF=build/$*/$($(call check_stage,$*)_FILE).spef \
+	  ROUTE_DRC=build/$*/$($(call check_stage,$*)_FILE)_drc.rpt \
 	  $(OPENROAD) flow/common/check.tcl 2>&1 | tee build/$*/check_flow.log
-	$(PYTHON) scripts/check_flow.py build/$*/check_flow.log --level $*
+	$(PYTHON) scripts/check_flow.py build/$*/check_flow.log --level $* $(if $(filter route,$(call check_stage,$*)),--routed)
 
 check-floorplan-%: build/%/$$($$(call check_stage,$$*)_FILE).odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --floorplan build/$*/2_floorplan.def \

@@ -31,6 +31,7 @@ def main():
     parser.add_argument("log", type=Path)
     parser.add_argument("--level", required=True)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--routed", action="store_true")
     args = parser.parse_args()
 
     failures = []
@@ -48,7 +49,10 @@ def main():
         if match:
             figures[match[1]] = float(match[2])
 
-    for name in ("macros", "supply_pins", "grid_VDD", "grid_VSS", "placement"):
+    required = ["macros", "supply_pins", "grid_VDD", "grid_VSS", "placement"]
+    if args.routed:
+        required.append("routing")
+    for name in required:
         if name not in checks:
             failures.append(f"{name}: did not run")
         elif checks[name][0] == "fail":

@@ -59,6 +59,23 @@ foreach net {VDD VSS} {
 set failed [catch {check_placement} result]
 verdict placement $failed $result
 
+# routing: the router's last violations and nets left without wires
+if {$::env(PARASITICS) eq "extracted"} {
+  set report [open $::env(ROUTE_DRC)]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  verdict routing [expr {$violations + [llength $unrouted]}] \
+    "$violations violations, [llength $unrouted] unrouted nets [lrange $unrouted 0 4]"
+}
+
 # timing at SS in the functional mode
 set_wire_rc -clock -layer M5
 

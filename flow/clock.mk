@@ -12,6 +12,14 @@ CLOCK_SLEW_MAX ?= 80
 CLOCK_PORT_SHARE ?= 5
 CLOCK_PORT_FLOOR ?= 30
 
+# insertion of clk at SS, judged at a level that sets a limit
+CLOCK_INSERTION_MAX_lbm_top ?= 450
+
+# the top's tiles and SRAMs against its mean flop arrival
+CLOCK_TILE_OFFSET_MAX ?= 60
+CLOCK_SRAM_LEAD_MAX ?= 120
+CLOCK_SRAM_LAG_MAX ?= 0
+
 # ports whose nearest registers must sit at the mean arrival
 lbm_tile_CLOCK_PORTS := f_in* f_out* coef*
 lbm_top_CLOCK_PORTS := s_axis_* m_axis_* apb_*
@@ -42,7 +50,10 @@ clock-tree-%:
 	$(PYTHON) scripts/clock_report.py --level $* --data-dir build/clock/$* --modes func shift --corners SS FF \
 	  --blocks $($*_BLOCKS) --macros $($*_MACROS) --patterns $($*_CLOCK_PORTS) \
 	  --skew-max $(CLOCK_SKEW_MAX) --slew-max $(CLOCK_SLEW_MAX) \
-	  --port-share $(CLOCK_PORT_SHARE) --port-floor $(CLOCK_PORT_FLOOR) | tee build/clock/$*/clock_tree.log
+	  --port-share $(CLOCK_PORT_SHARE) --port-floor $(CLOCK_PORT_FLOOR) \
+	  $(if $(CLOCK_INSERTION_MAX_$*),--insertion-max $(CLOCK_INSERTION_MAX_$*) --insertion-clock clk) \
+	  --tile-offset-max $(CLOCK_TILE_OFFSET_MAX) --sram-lead-max $(CLOCK_SRAM_LEAD_MAX) --sram-lag-max $(CLOCK_SRAM_LAG_MAX) \
+	  | tee build/clock/$*/clock_tree.log
 
 # The specification sizes the tile's outline from its synthesized cells, so
 # its target is held on the floorplan, where the flow's later buffers are not

@@ -7,7 +7,8 @@ from collections import defaultdict
 from pathlib import Path
 
 # fields of each record that scripts/clock_report.tcl writes
-FIELDS = {"design": 5, "clock": None, "tree": 7, "sink": 8, "node": 5, "port": 5, "ports": 3, "end": 1}
+FIELDS = {"design": 5, "instance": 4, "clock": None, "tree": 7, "sink": 8, "node": 5, "port": 5, "ports": 3,
+          "end": 1}
 
 
 class Unparsed(Exception):
@@ -22,6 +23,7 @@ def read_report(path):
     report = {
         "design": None,
         "corners": [],
+        "instances": {},
         "clocks": [],
         "trees": {},
         "sinks": defaultdict(list),
@@ -41,6 +43,8 @@ def read_report(path):
                 raise ValueError(f"{len(fields)} fields")
             if key == "design":
                 report["design"] = dict(zip(("level", "mode", "input", "parasitics"), fields[1:]))
+            elif key == "instance":
+                report["instances"][fields[2]] = {"kind": fields[1], "master": fields[3]}
             elif key == "clock":
                 float(fields[2])
                 report["clocks"].append(fields[1])
@@ -130,9 +134,14 @@ def main():
     parser.add_argument("--patterns", nargs="*", default=[], help="ports whose nearest registers are checked")
     parser.add_argument("--skew-max", type=float, required=True, help="ps")
     parser.add_argument("--slew-max", type=float, required=True, help="ps")
-    parser.add_argument("--slew-corner", default="SS")
     parser.add_argument("--port-share", type=float, required=True, help="percent of the mean flop arrival")
     parser.add_argument("--port-floor", type=float, required=True, help="ps")
+    parser.add_argument("--insertion-max", type=float, help="ps to the latest flop of the insertion clock")
+    parser.add_argument("--insertion-clock", default="clk")
+    parser.add_argument("--plan-corner", default="SS", help="corner of the slew and insertion limits")
+    parser.add_argument("--tile-offset-max", type=float, help="ps between the tiles' flops and the mean flop arrival")
+    parser.add_argument("--sram-lead-max", type=float, help="ps that an SRAM clock pin may lead the mean flop arrival")
+    parser.add_argument("--sram-lag-max", type=float, default=0.0, help="ps that it may lag")
     args = parser.parse_args()
 
     verdicts = []
@@ -167,6 +176,9 @@ def main():
                 if not any(sink["kind"] == "flop" for sink in report["sinks"][(clock, corner)]):
                     missing.append(f"flops of {clock} at {corner}")
         for kind, names in (("tile", args.blocks), ("sram", args.macros)):
+            for name in names:
+                if not any(entry["master"] == name for entry in report["instances"].values()):
+                    missing.append(f"instances of {name}")
             for corner in args.corners:
                 sinks = [sink for clock in report["clocks"] for sink in report["sinks"][(clock, corner)]]
                 if names and not any(sink["kind"] == kind for sink in sinks):
@@ -205,6 +217,7 @@ def main():
         print(f"  {'clock':6} {'corner':6} {'flops':>6} {'min':>8} {'mean':>8} {'max':>8} {'skew':>7} "
               f"{'sink slew':>10} {'tree slew':>10}")
         means = {}
+        latest = {}
         flop_arrivals = {}
         for clock in report["clocks"]:
             tree = report["trees"].get(clock)
@@ -228,6 +241,7 @@ def main():
                 arrivals = [midpoint(sink) for sink in timed]
                 mean = sum(arrivals) / len(arrivals)
                 means[(clock, corner)] = mean
+                latest[(clock, corner)] = max((midpoint(sink), sink["pin"]) for sink in timed) + (len(timed),)
                 for sink in timed:
                     flop_arrivals[(sink["pin"], corner)] = (clock, midpoint(sink))
                 skew = max(arrivals) - min(arrivals)
@@ -238,37 +252,115 @@ def main():
                 checks.append((f"skew {mode} {corner} {clock}", skew <= args.skew_max,
                                f"{skew:.1f} ps over {len(timed)} flops, {min(arrivals):.1f} to {max(arrivals):.1f} ps "
                                f"(limit {args.skew_max:g} ps)"))
-                if corner == args.slew_corner:
+                if corner == args.plan_corner:
                     worst, pin = max(sink_slew, tree_slew)
                     checks.append((f"slew {mode} {corner} {clock}", worst <= args.slew_max,
                                    f"{worst:.1f} ps at {pin}, {sink_slew[0]:.1f} ps at the sinks "
                                    f"(limit {args.slew_max:g} ps at every pin of the tree)"))
 
+        # insertion delay to the latest flop
+        if args.insertion_max is not None:
+            name = f"insertion {mode} {args.plan_corner} {args.insertion_clock}"
+            if (args.insertion_clock, args.plan_corner) not in latest:
+                checks.append((name, False, f"no flop arrival of {args.insertion_clock} at {args.plan_corner}"))
+            else:
+                arrival, pin, count = latest[(args.insertion_clock, args.plan_corner)]
+                mean = means[(args.insertion_clock, args.plan_corner)]
+                checks.append((name, arrival <= args.insertion_max,
+                               f"{arrival:.1f} ps at the latest of {count} flops, {pin}, mean {mean:.1f} ps "
+                               f"(limit {args.insertion_max:g} ps)"))
+
         # SRAM and tile clock pins
-        for kind, title in (("sram", "SRAM clock pins"), ("tile", "tile clock pins, then the tile's own tree from its view")):
+        # A tile's view gives only the shortest and longest path of its own
+        # tree, so its flops are taken to span from the early pin arrival plus
+        # the shortest to the late arrival plus the longest, and both ends are
+        # held to the limit. An SRAM pin is taken at its midpoint, like a flop.
+        for kind, title, names, limit in (
+                ("sram", "SRAM clock pins, then their lead on the mean flop arrival", args.macros, args.sram_lead_max),
+                ("tile", "tile clock pins, then the tile's own tree from its view", args.blocks, args.tile_offset_max)):
+            instances = sorted(name for name, entry in report["instances"].items() if entry["kind"] == kind)
             found = defaultdict(dict)
             for clock in report["clocks"]:
                 for corner in args.corners:
                     for sink in report["sinks"][(clock, corner)]:
                         if sink["kind"] == kind:
                             found[sink["pin"]][corner] = (clock, sink)
-            if not found:
-                continue
-            print(f"  {title}")
+            offsets = defaultdict(list)
+            faults = defaultdict(list)
+            reached = {pin.rsplit("/", 1)[0] for pin in found}
+            for name in instances:
+                if name not in reached:
+                    for corner in args.corners:
+                        faults[corner].append(f"{name} not reached")
+            if found:
+                print(f"  {title}")
             for pin in sorted(found):
+                master = report["instances"].get(pin.rsplit("/", 1)[0], {}).get("master")
                 cells = []
-                for corner, (clock, sink) in sorted(found[pin].items(), key=lambda item: args.corners.index(item[0])):
-                    if sink["early"] is None:
+                for corner in args.corners:
+                    if corner not in found[pin]:
+                        cells.append(f"{corner} not reached")
+                        faults[corner].append(f"{pin} not reached")
+                        continue
+                    clock, sink = found[pin][corner]
+                    mean = means.get((clock, corner))
+                    if sink["early"] is None or mean is None:
                         cells.append(f"{corner} no arrival")
+                        faults[corner].append(f"{pin} or the flops of {clock} without an arrival")
                         continue
                     text = f"{corner} {midpoint(sink):.1f}"
-                    view = next((views[(block, corner)] for block in args.blocks if (block, corner) in views), None)
-                    if kind == "tile" and view:
+                    if kind == "sram":
+                        lead = mean - midpoint(sink)
+                        offsets[corner].append((lead, lead, pin, clock, mean))
+                        text += f", lead {lead:.1f}"
+                    elif (master, corner) not in views:
+                        faults[corner].append(f"{pin} without a view" + (f" of {master}" if master else ", its instance unlisted"))
+                    else:
+                        view = views[(master, corner)]
                         inner = [lookup(view[name], sink["slew"]) for name in ("min_clock_tree_path", "max_clock_tree_path")]
-                        text += (f" + {inner[0]:.1f} to {inner[1]:.1f}, flops at {sink['early'] + inner[0]:.1f} to "
-                                 f"{sink['late'] + inner[1]:.1f} (top's flops {means.get((clock, corner), float('nan')):.1f})")
+                        first, last = sink["early"] + inner[0], sink["late"] + inner[1]
+                        offsets[corner].append((first - mean, last - mean, pin, clock, mean))
+                        text += (f" + {inner[0]:.1f} to {inner[1]:.1f}, flops at {first:.1f} to {last:.1f} "
+                                 f"(top's flops {mean:.1f})")
                     cells.append(text)
                 print(f"    {pin:44} " + ", ".join(cells))
+
+            if not names or limit is None:
+                continue
+            for corner in args.corners:
+                entries = offsets[corner]
+                if kind == "sram":
+                    lag = f"{-args.sram_lag_max:g}" if args.sram_lag_max else "0"
+                    bound = f"limit {lag} to {limit:g} ps before"
+                    outside = sorted((entry for entry in entries if not -args.sram_lag_max <= entry[0] <= limit),
+                                     key=lambda entry: -max(entry[0] - limit, -args.sram_lag_max - entry[0]))
+                    detail = f"{len(entries)} of {len(instances)} SRAMs"
+                    if entries:
+                        earliest = max(entries)
+                        last = min(entries)
+                        detail += (f", {last[0]:.1f} to {earliest[0]:.1f} ps before the mean flop arrival, "
+                                   f"earliest {earliest[2]} {earliest[0]:.1f} ps before {earliest[4]:.1f} ps of "
+                                   f"{earliest[3]}, latest {last[2]} {last[0]:.1f} ps before")
+                    shown = [f"{entry[2]} {entry[0]:.1f} ps before" for entry in outside]
+                else:
+                    bound = f"limit +-{limit:g} ps at both ends"
+                    outside = sorted((entry for entry in entries if max(abs(entry[0]), abs(entry[1])) > limit),
+                                     key=lambda entry: -max(abs(entry[0]), abs(entry[1])))
+                    detail = f"{len(entries)} of {len(instances)} tiles"
+                    if entries:
+                        worst = max(entries, key=lambda entry: max(abs(entry[0]), abs(entry[1])))
+                        end = worst[0] if abs(worst[0]) > abs(worst[1]) else worst[1]
+                        detail += (f", flops at {min(entry[0] for entry in entries):+.1f} to "
+                                   f"{max(entry[1] for entry in entries):+.1f} ps from the mean flop arrival, "
+                                   f"worst {worst[2]} {end:+.1f} ps from {worst[4]:.1f} ps of {worst[3]}")
+                    shown = [f"{entry[2]} {entry[0]:+.1f} to {entry[1]:+.1f} ps" for entry in outside]
+                detail += f" ({bound})"
+                if outside:
+                    detail += f", {len(outside)} outside: {', '.join(shown[:4])}"
+                if faults[corner]:
+                    detail += f", {len(faults[corner])} unchecked: {', '.join(faults[corner][:4])}"
+                passed = bool(entries) and len(entries) == len(instances) and not outside and not faults[corner]
+                checks.append((f"{'sram clock pins' if kind == 'sram' else 'tile flops'} {mode} {corner}", passed, detail))
 
         # port registers
         # Ports that reach only other ports, no load or tie cells have no

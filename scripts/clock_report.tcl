@@ -80,6 +80,16 @@ proc slew {pin corner} {
   tcl::mathfunc::max {*}$worst
 }
 
+# hardened tiles and SRAMs
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $blocks} {
+    puts $report "instance tile [timer_name $inst] $master"
+  } elseif {$master in $macro_masters} {
+    puts $report "instance sram [timer_name $inst] $master"
+  }
+}
+
 # clock networks
 # Each clock is followed from its port through every cell that is neither a
 # register nor a macro, so that the sinks are the register clock pins, the

@@ -128,15 +128,16 @@ foreach row [$block getRows] {
 
 # the margins between the macro rows and the die edge are too narrow for the
 # wires that the router would run along them, so they are closed
-# The north one starts half a row above the core's edge, because the grid
-# builder leaves out any rail that an obstruction touches, and the rows in
-# the channels between the banks lost their top VSS rail.
+# Each stops half a row short of the core's edge, because the grid builder
+# leaves out any rail that an obstruction touches, and the rows in the
+# channels between the banks and between the tiles lost their outer VSS rail.
 set tech [$block getTech]
 set die [$block getDieArea]
 set tile_box [[$block findInst [lindex $lanes end 1]] getBBox]
 set bank_top [ord::microns_to_dbu [expr {$upper_y + $bank_height + 0.135}]]
+set tile_bottom [expr {[$tile_box yMin] - [ord::microns_to_dbu 0.135]}]
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[$tech findLayer $max_route_layer] getRoutingLevel]} continue
-  odb::dbObstruction_create $block $layer $tile_row_west [$die yMin] [$tile_box xMax] [$tile_box yMin]
+  odb::dbObstruction_create $block $layer $tile_row_west [$die yMin] [$tile_box xMax] $tile_bottom
   odb::dbObstruction_create $block $layer [ord::microns_to_dbu $band_west] $bank_top [ord::microns_to_dbu $band_east] [$die yMax]
 }

@@ -13,7 +13,7 @@ set port_strip_width 16.2
 set bank_columns 9
 set pair_channel 14.0
 set bank_row_gap 1.08
-set tile_channel 12.0
+set tile_channel 24.0
 
 # direction and buffer of a bank, and lane of a tile, from the instance names
 set bank_name_pattern {pair\D*(\d+)\D.*\.u_bank_([ab])}

@@ -1,6 +1,7 @@
 # continuous integration: each step is a target of its own, run in order by
 # scripts/ci.sh, which goes on after a failure and prints the totals
-CI_STEPS ?= ci-lock ci-model ci-docs ci-bench-lbm_tile ci-bench-lbm_top ci-flow-lbm_tile ci-early-lbm_tile equiv-lbm_tile scan-shift-lbm_tile
+CI_STEPS ?= ci-lock ci-model ci-docs ci-bench-lbm_tile ci-bench-lbm_top \
+  $(foreach level,$(LEVELS),ci-flow-$(level) ci-early-$(level) equiv-$(level) scan-shift-$(level))
 CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-lock ci-model ci-docs $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level))
@@ -30,7 +31,5 @@ ci-early-$(1): build/$(1)/final.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
 
-# The top's layout steps are left out of CI while its grid check fails
-# (signoff/pending, ci_top_layout); the tile's run in full.
-.PHONY: ci-flow-lbm_tile
-ci-flow-lbm_tile: check-flow-lbm_tile check-floorplan-lbm_tile
+$(foreach level,$(LEVELS),$(eval ci-flow-$(level): check-flow-$(level) check-floorplan-$(level)))
+.PHONY: $(foreach level,$(LEVELS),ci-flow-$(level))

@@ -384,6 +384,38 @@ the first site of a timestep and lowers it when ``f_out_valid`` has returned
 to 0. The tiles are gated between timesteps and whenever no run is
 active, through loads, unloads and idle time.
 
+Clock trees
+-----------
+
+Each level builds one tree for ``clk`` and one for ``pclk`` from its clock
+port, of LVT buffers (BUFx4, BUFx8 and BUFx12f, BUFx12f at the root), routed
+on M4 and above. The tree is planned against the targets below, at SS in
+both modes, and the same figures are read at FF.
+
+============================== ==============================================
+Item                           Target
+============================== ==============================================
+skew between flip-flops        at most 60 ps for each clock and level
+slew at any pin of the tree    at most 80 ps
+insertion delay, top ``clk``   at most 450 ps to the flip-flops
+tile clock pin                 earlier than the top's flip-flops by the tile's
+                               own insertion delay (192 to 224 ps at SS, 113
+                               to 134 ps at FF, from its timing views), so
+                               that the tile's flip-flops lie within 60 ps of
+                               the top's mean arrival
+SRAM clock pin                 up to 120 ps before the top's flip-flops,
+                               which the read stage R0 takes as margin
+stream, APB and scan port      within 30 ps or 5% of the mean flip-flop
+registers                      arrival, whichever is larger, because the port
+                               budgets count from that mean
+============================== ==============================================
+
+The tree builder takes the tiles' insertion delay from their timing views.
+Hold is repaired after the tree at SS and FF together, and again on the
+extracted wires after routing. The project's clock tree report measures
+every row of the table on a level's final layout at SS and FF in both modes
+(``make clock-tree-LEVEL``).
+
 Modes and timing targets
 ------------------------
 

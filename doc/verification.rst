@@ -175,35 +175,59 @@ edge is the midpoint of its early and late values, which is the arrival
 without derating because the derates are symmetric. For each clock, corner
 and mode the report gives the minimum, mean and maximum arrival, the skew
 (maximum less minimum) and the worst late slew at the sinks and at any pin of
-the tree. The arrival at every SRAM clock pin is listed. At every tile clock
-pin the tile's own tree is added from the ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables of pin ``clk`` in the tile's view, at the slew
-measured at the pin. These tables give the earliest early and the latest late
-arrival inside the tile, so the report shows the range of the tile's
-flip-flops, not their mean. The port registers are the nearest registers to
-every stream and APB port at the top, and to every ``f_in``, ``f_out`` and
-``coef`` port at the tile, found through the logic of each port's fan-in or
-fan-out. Ports that reach only other ports (some ``apb_prdata`` bits decode
-``apb_paddr`` alone), have no load or are driven by tie cells have no
-register and are counted apart. The specification has no clock tree plan
-yet, so the limits are defaults and make variables:
+the tree. The insertion delay is the latest flip-flop arrival.
 
-============================================= ============================== ======================
+Every SRAM clock pin is taken at its midpoint, like a flip-flop, and its
+lead on the mean flip-flop arrival of its clock is listed. At every tile
+clock pin the tile's own tree is added from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables of pin ``clk`` in the tile's view, at the slew
+measured at the pin. These tables give only the earliest early and the latest
+late arrival inside the tile, so the tile's flip-flops are taken to span from
+the early pin arrival plus the shorter path to the late arrival plus the
+longer, and both ends of that range are judged. The midpoint of the range
+would compare better with the top's mean, which is an arrival without
+derating, but it would leave the spread of the tile's own flip-flops
+unchecked, whereas the plan places every one of them within 60 ps. The ends
+also carry the early and late derates, which the top's mean leaves out, so
+the check is stricter than the plan by about the derate (6% of the arrival
+at SS).
+
+The port registers are the nearest registers to every stream and APB port
+at the top, and to every ``f_in``, ``f_out`` and ``coef`` port at the tile,
+found through the logic of each port's fan-in or fan-out. Ports that reach
+only other ports (some ``apb_prdata`` bits decode ``apb_paddr`` alone), have
+no load or are driven by tie cells have no register and are counted apart.
+The limits are the rows of the clock tree plan in the specification (section
+"Clock trees"), as make variables:
+
+============================================= ============================== ===============================
 Limit                                         Where                          Variable
-============================================= ============================== ======================
+============================================= ============================== ===============================
 skew at most 60 ps                            flip-flops of each clock, SS   ``CLOCK_SKEW_MAX``
                                               and FF
 slew at most 80 ps                            every pin of the tree, SS      ``CLOCK_SLEW_MAX``
 within max(5% of the mean arrival, 30 ps) of  every port register, SS and FF ``CLOCK_PORT_SHARE``,
 the mean flip-flop arrival of its clock                                      ``CLOCK_PORT_FLOOR``
-============================================= ============================== ======================
+insertion delay at most 450 ps                latest flip-flop of the top's  ``CLOCK_INSERTION_MAX_lbm_top``
+                                              ``clk``, SS
+both ends of the range of a tile's            every tile at the top, SS and  ``CLOCK_TILE_OFFSET_MAX``
+flip-flops within 60 ps of the top's mean     FF
+flip-flop arrival
+0 to 120 ps before the mean flip-flop         every SRAM clock pin, SS and   ``CLOCK_SRAM_LAG_MAX``,
+arrival of its clock                          FF                             ``CLOCK_SRAM_LEAD_MAX``
+============================================= ============================== ===============================
+
+The plan sets no insertion delay for the tile, so it is judged only if
+``CLOCK_INSERTION_MAX_lbm_tile`` is given. ``CLOCK_SRAM_LAG_MAX`` is the
+lateness that an SRAM pin is allowed, 0 ps by the plan.
 
 The target prints one verdict line per check and fails if a limit is missed,
 a clock has no buffer or inverter, a flip-flop gets no arrival of its edge, a
-port reaches no register, a tile view lacks its tree tables, or a report
-section is missing or has a line that cannot be parsed. ``CLOCK_STAGE``
-(``place``, ``cts``, ``grt`` or ``route``) measures that stage's database in
-place of the latest. SRAM and tile arrivals are reported, not judged.
+port reaches no register, a tile or SRAM instance of the layout is not
+reached by a clock or gets no arrival, a tile view lacks its tree tables, or
+a report section is missing or has a line that cannot be parsed.
+``CLOCK_STAGE`` (``place``, ``cts``, ``grt`` or ``route``) measures that
+stage's database in place of the latest.
 
 The report uses the router's timer, which passes both clock edges through
 the tile's clock gate in the shift mode. OpenROAD's timer, with ``scan_en``
@@ -242,26 +266,58 @@ held on the tile's floorplan, within 1 point (``UTILIZATION_TOLERANCE``) as
 the floorplan check in CI holds it, and the latest layout is measured beside
 it without a limit. The top has no utilization target.
 
-Runs of these targets on the tile's routed layout (the layout of the tile's
-first whole sign-off run), its placement, and the top's latest layout
-(stage ``place``):
+The clock tree plan was checked at commit 0cd698f on the top's clock tree
+database (``build/lbm_top/4_cts.odb``, stage ``cts``, estimated wires, sha256
+9b212fc18534) and on the tile's routed layout (``build/lbm_tile/final.odb``,
+extracted, sha256 d2184b863aba). The top's database was built with its macro
+placement and settings scripts as modified after commit 16a6c48. Every run
+gives the same figures in both modes.
+
+======================================================= ==============================================
+Run                                                     Result
+======================================================= ==============================================
+``make clock-tree-lbm_top CLOCK_STAGE=cts``             fail, 2 of 34 checks (insertion in both
+                                                        modes). The latest ``clk`` flip-flop is at
+                                                        489.1 ps at SS and the mean at 465.9 ps,
+                                                        against 450 ps. The tiles' flip-flops lie
+                                                        -31.4 to +35.3 ps from the mean at SS and
+                                                        -23.9 to +22.1 ps at FF (range midpoints
+                                                        within 4.2 ps). The SRAM pins lead by 18.7
+                                                        to 83.6 ps at SS and 10.1 to 53.5 ps at FF.
+                                                        Skew 29.2 ps (SS) and 21.2 ps (FF) on
+                                                        ``clk``, 4.5 and 4.9 ps on ``pclk``, worst
+                                                        slew 68.8 ps, port registers at most 23.3 ps
+                                                        from the mean. 705 buffers in 15 levels on
+                                                        ``clk``, 11 in 3 on ``pclk``.
+``CLOCK_INSERTION_MAX_lbm_top=500``                     pass, 34 checks
+``CLOCK_INSERTION_MAX_lbm_top=500``                     fail, 2 of 34 checks (the tile lines at SS,
+``CLOCK_TILE_OFFSET_MAX=30``                            every tile beyond 30 ps)
+``CLOCK_INSERTION_MAX_lbm_top=500``                     fail, 4 of 34 checks (the SRAM lines, 6 SRAMs
+``CLOCK_SRAM_LEAD_MAX=50``                              at SS and 4 at FF lead by more than 50 ps)
+``CLOCK_INSERTION_MAX_lbm_top=500``                     fail, 2 of 34 checks (the SRAM lines at FF,
+``CLOCK_SRAM_LAG_MAX=-15``                              where 15 SRAMs lead by less than 15 ps)
+``make clock-tree-lbm_tile``                            pass, 14 checks. Skew 11.5 ps at SS (204.0 to
+                                                        215.6 ps) and 11.6 ps at FF (118.1 to 129.7
+                                                        ps), worst slew 52.1 ps, port registers -6.1
+                                                        to +6.2 ps from the mean. 325 buffers and the
+                                                        clock gate in 6 levels.
+``make clock-tree-lbm_tile``                            fail, 2 of 16 checks (latest flip-flop at
+``CLOCK_INSERTION_MAX_lbm_tile=200``                    215.6 ps)
+======================================================= ==============================================
+
+Rows that give only variables repeat ``make clock-tree-lbm_top
+CLOCK_STAGE=cts`` with them. The top's tree misses the plan's insertion delay
+by 39 ps at its latest flip-flop, and by 16 ps at the mean. The skew and
+slew checks were seen to fail before, on the tile's routed layout of its
+first whole sign-off run with ``CLOCK_SKEW_MAX=5`` (4 of 14 checks) and on
+its placement (``CLOCK_STAGE=place``, 12 of 14, no clock tree).
+
+Runs of the utilization targets on the tile's routed layout of its first
+whole sign-off run and on the top's placement:
 
 =============================================== ======================================================
 Run                                             Result
 =============================================== ======================================================
-``make clock-tree-lbm_tile``                    pass, 14 checks. Skew 9.1 ps at SS (207.2 to 216.2 ps)
-                                                and 8.1 ps at FF (121.0 to 129.1 ps), equal in both
-                                                modes. Worst slew at SS 44.9 ps at a leaf buffer input,
-                                                39.4 ps at the sinks. The 850 port registers lie -4.5
-                                                to +3.5 ps from the mean at SS and -2.8 to +3.6 ps at
-                                                FF, against 30 ps. 232 buffers and the clock gate in
-                                                6 levels.
-``make clock-tree-lbm_tile CLOCK_SKEW_MAX=5``   fail, 4 of 14 checks (the skew lines)
-``make clock-tree-lbm_tile CLOCK_STAGE=place``  fail, 12 of 14 checks. No clock tree, skew 7,227.7 ps
-                                                and slew 88,669.2 ps at SS
-``make clock-tree-lbm_top``                     fail, 20 of 24 checks. ``clk`` and ``pclk`` have no
-                                                tree yet, so every skew, slew and port register
-                                                check fails.
 ``make utilization-lbm_tile``                   pass, (a3) 65.95% on the floorplan. On the routed tile
                                                 (a1) 100%, (a2) 70.37%, (a3) 69.89%, (b) 67.14%.
 ``make utilization-lbm_tile``                   fail, 65.95% against 66% within 0.01
@@ -271,5 +327,6 @@ Run                                             Result
                                                 225,762.9 um2 die.
 =============================================== ======================================================
 
-Not checked: the top's tree, which is not built yet, and the SRAM and tile
-clock arrivals, which have no limit.
+Not checked: the top's routed layout, and so its tree on extracted wires,
+which was still being routed, and the insertion delay at FF, which the plan
+does not bound.

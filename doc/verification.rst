@@ -269,9 +269,10 @@ it without a limit. The top has no utilization target.
 The clock tree plan was checked at commit 0cd698f on the top's clock tree
 database (``build/lbm_top/4_cts.odb``, stage ``cts``, estimated wires, sha256
 9b212fc18534) and on the tile's routed layout (``build/lbm_tile/final.odb``,
-extracted, sha256 d2184b863aba). The top's database was built with its macro
-placement and settings scripts as modified after commit 16a6c48. Every run
-gives the same figures in both modes.
+extracted, sha256 d2184b863aba). The files that the stamps of the top's
+floorplan, placement and clock tree stages record match those of commit
+0ecb367 (tile channels of 24 um). Every run gives the same figures in both
+modes.
 
 ======================================================= ==============================================
 Run                                                     Result

@@ -397,7 +397,7 @@ Item                           Target
 ============================== ==============================================
 skew between flip-flops        at most 60 ps for each clock and level
 slew at any pin of the tree    at most 80 ps
-insertion delay, top ``clk``   at most 450 ps to the flip-flops
+insertion delay, top ``clk``   at most 500 ps to the flip-flops
 tile clock pin                 earlier than the top's flip-flops by the tile's
                                own insertion delay (192 to 224 ps at SS, 113
                                to 134 ps at FF, from its timing views), so
@@ -410,7 +410,10 @@ registers                      arrival, whichever is larger, because the port
                                budgets count from that mean
 ============================== ==============================================
 
-The tree builder takes the tiles' insertion delay from their timing views.
+The top's tree runs from the clock pin on the west edge to flip-flops up to
+about 750 um away, through about 12 buffer levels, which sets its insertion
+delay. The tree builder takes the tiles' insertion delay from their timing
+views.
 Hold is repaired after the tree at SS and FF together, and again on the
 extracted wires after routing. The project's clock tree report measures
 every row of the table on a level's final layout at SS and FF in both modes

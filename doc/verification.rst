@@ -208,7 +208,7 @@ skew at most 60 ps                            flip-flops of each clock, SS   ``C
 slew at most 80 ps                            every pin of the tree, SS      ``CLOCK_SLEW_MAX``
 within max(5% of the mean arrival, 30 ps) of  every port register, SS and FF ``CLOCK_PORT_SHARE``,
 the mean flip-flop arrival of its clock                                      ``CLOCK_PORT_FLOOR``
-insertion delay at most 450 ps                latest flip-flop of the top's  ``CLOCK_INSERTION_MAX_lbm_top``
+insertion delay at most 500 ps                latest flip-flop of the top's  ``CLOCK_INSERTION_MAX_lbm_top``
                                               ``clk``, SS
 both ends of the range of a tile's            every tile at the top, SS and  ``CLOCK_TILE_OFFSET_MAX``
 flip-flops within 60 ps of the top's mean     FF

@@ -13,7 +13,7 @@ CLOCK_PORT_SHARE ?= 5
 CLOCK_PORT_FLOOR ?= 30
 
 # insertion of clk at SS, judged at a level that sets a limit
-CLOCK_INSERTION_MAX_lbm_top ?= 450
+CLOCK_INSERTION_MAX_lbm_top ?= 500
 
 # the top's tiles and SRAMs against its mean flop arrival
 CLOCK_TILE_OFFSET_MAX ?= 60

@@ -33,4 +33,9 @@ top-regions           d23a62e   place       -851.5    -31,000    not     0      
 top-outline           d23a62e   place       -665.3    -10,520    not     1         not run   not read
                                                                  read
 top-outline           83e9a20   place       -237.1    -4,231     +24.7   0         not run   10,335
+tile_signoff_2        0ecb367   route       +11.3     0          +5.6    0         0         8,884
+top-first-route       f547199   place       +18.7     0          +20.7   not run   not run   not read
+top-first-route       0ecb367   place       +14.5     0          +24.4   not run   not run   9,356
+top-first-route       0ecb367   grt         -329.3    -99,967    +5.6    0         not run   10,411
+top-first-route       0ecb367   route       -10.4     -19.8      +7.6    0         0         not read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

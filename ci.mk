@@ -2,7 +2,7 @@
 # scripts/ci.sh, which goes on after a failure and prints the totals
 CI_STEPS ?= ci-lock ci-model ci-docs ci-bench-lbm_tile ci-bench-lbm_top \
   $(foreach level,$(LEVELS),ci-flow-$(level) ci-early-$(level) equiv-$(level) scan-shift-$(level))
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-lock ci-model ci-docs $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level))
 ci:

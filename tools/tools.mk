@@ -8,5 +8,8 @@ EQUIV = eqcheck
 # repair after detailed routing, sourced by the route stage
 ROUTE_REPAIR = tools/route_repair.tcl
 
+# the ECO stage's repair on the routed database
+ECO_REPAIR = tools/eco_repair.tcl
+
 # GDS from the routed database, sourced by the GDS stage
 GDS_WRITER = tools/write_gds.tcl

@@ -12,13 +12,15 @@ include tools/tools.mk
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 LEVELS := lbm_tile lbm_top
-STAGES := synth floorplan place cts grt route
+STAGES := synth floorplan place cts grt route eco
+ROUTED_STAGES := route eco
 synth_FILE := 1_synth
 floorplan_FILE := 2_floorplan
 place_FILE := 3_place
 cts_FILE := 4_cts
 grt_FILE := 5_grt
 route_FILE := 6_route
+eco_FILE := 7_eco
 
 # design inputs of each level
 lbm_tile_RTL := rtl/lbm_clock_gate.sv $(filter-out rtl/lbm_tile.sv,$(wildcard rtl/lbm_tile_*.sv)) rtl/lbm_tile.sv
@@ -27,7 +29,7 @@ lbm_top_RTL := $(wildcard rtl/*.sv)
 lbm_top_BLACKBOXES := lbm_tile
 lbm_top_MACROS := fakeram_256x128
 lbm_top_BLOCKS := lbm_tile
-lbm_top_LAST := route
+lbm_top_LAST := eco
 
 -include $(wildcard flow/*.mk)
 
@@ -38,6 +40,7 @@ place_SCRIPTS := $(common_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch
 cts_SCRIPTS := $(common_SCRIPTS) flow/common/cts.tcl
 grt_SCRIPTS := $(common_SCRIPTS) flow/common/grt.tcl
 route_SCRIPTS := $(common_SCRIPTS) flow/common/route.tcl
+eco_SCRIPTS := $(common_SCRIPTS) flow/common/eco.tcl
 abstract_SCRIPTS := $(common_SCRIPTS) flow/common/abstract.tcl
 gds_SCRIPTS := $(common_SCRIPTS) flow/common/gds.tcl $(GDS_WRITER)
 
@@ -74,6 +77,9 @@ build/%/5_grt.stamp: build/%/4_cts.stamp FORCE
 build/%/6_route.stamp: build/%/5_grt.stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(route_SCRIPTS) $(ROUTE_REPAIR) $(call level_files,$*)
 
+build/%/7_eco.stamp: build/%/6_route.stamp FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(eco_SCRIPTS) $(ECO_REPAIR) $(call level_files,$*)
+
 build/%/abstract.stamp: build/%/$$($$(ABSTRACT_SOURCE)_FILE).stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $(ABSTRACT_SOURCE)" $< $(abstract_SCRIPTS) $(call level_files,$*)
 
@@ -109,9 +115,14 @@ build/%/6_route.odb: build/%/6_route.stamp | build/%/5_grt.odb
 	  ROUTE_REPAIR=$(ROUTE_REPAIR) \
 	  $(PNR) flow/common/route.tcl 2>&1 | tee build/$*/6_route.log
 
+build/%/7_eco.odb: build/%/7_eco.stamp | build/%/6_route.odb
+	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=build/$*/6_route.odb OUTPUT=build/$*/7_eco \
+	  ECO_REPAIR=$(ECO_REPAIR) \
+	  $(PNR) flow/common/eco.tcl 2>&1 | tee build/$*/7_eco.log
+
 # how a saved stage is timed again: its clock tree and its wires
 timing_env = CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(1)),0,1) \
-  PARASITICS=$(if $(filter floorplan place cts,$(1)),placement,$(if $(filter route,$(1)),extracted,global_routing))
+  PARASITICS=$(if $(filter floorplan place cts,$(1)),placement,$(if $(filter $(ROUTED_STAGES),$(1)),extracted,global_routing))
 
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view takes the slow clock to output.
@@ -152,7 +163,7 @@ check-flow-%: build/%/$$($$(call check_stage,$$*)_FILE).odb
 	  INPUT_DEF=build/$*/$($(call check_stage,$*)_FILE).def SPEF=build/$*/$($(call check_stage,$*)_FILE).spef \
 	  ROUTE_DRC=build/$*/$($(call check_stage,$*)_FILE)_drc.rpt \
 	  $(OPENROAD) flow/common/check.tcl 2>&1 | tee build/$*/check_flow.log
-	$(PYTHON) scripts/check_flow.py build/$*/check_flow.log --level $* $(if $(filter route,$(call check_stage,$*)),--routed)
+	$(PYTHON) scripts/check_flow.py build/$*/check_flow.log --level $* $(if $(filter $(ROUTED_STAGES),$(call check_stage,$*)),--routed)
 
 check-floorplan-%: build/%/$$($$(call check_stage,$$*)_FILE).odb
 	$(PYTHON) scripts/check_floorplan.py --level $* --floorplan build/$*/2_floorplan.def \

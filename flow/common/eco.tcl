@@ -1,0 +1,27 @@
+source flow/common/load.tcl
+
+# the routed design timed on its own extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(OUTPUT).spef
+read_spef $::env(OUTPUT).spef
+read_sdc_against_tree
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# the last violations, repaired and rerouted in rounds on the routed database
+source $::env(ECO_REPAIR)
+check_placement
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(OUTPUT).spef
+read_spef $::env(OUTPUT).spef
+read_sdc_against_tree
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end

@@ -77,3 +77,40 @@ reason = "APB read data bits that are 0 in the identification value and above ev
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "APB byte address bits and write data bits 31 to 16, which no register takes"
+
+# clock crossings, as the specification's table of crossings gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_crossing.acknowledge", "u_command_crossing.core_ready", "u_controller.current", "u_register_file.request", "u_stream_load.load_active", "u_stream_load.load_error", "u_stream_unload.unload_active"]
+reason = "the command request and acknowledge of the four-phase handshake and the core status levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first"]
+reason = "the asynchronous core reset, asserted at once and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first"]
+reason = "the asynchronous APB reset, asserted at once and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.timesteps", "u_register_file.coefficients", "u_register_file.command_unload"]
+reason = "held data, stable while the command request is high; the core takes it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_controller.completed", "u_command_crossing.refused"]
+reason = "held data, stable while the acknowledge is high; the APB side takes it when the synchronized acknowledge rises"
+
+# In the functional mode scan_en holds every tile's scan multiplexers on
+# their data inputs, so the tiles never sample scan_in there.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan data into the tiles, taken only in the shift mode"

@@ -1,7 +1,8 @@
 # commands of the team's tools; the rest of the build names only these
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
-PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+PNR_SETTINGS = tools/layout_settings.tcl
+PNR = PNR_SETTINGS=$(PNR_SETTINGS) laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM = poppy
 EQUIV = eqcheck
 

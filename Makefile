@@ -34,7 +34,7 @@ lbm_top_LAST := eco
 -include $(wildcard flow/*.mk)
 
 # scripts that each stage runs
-common_SCRIPTS := flow/common/platform.tcl flow/common/load.tcl
+common_SCRIPTS := flow/common/platform.tcl flow/common/load.tcl $(PNR_SETTINGS)
 floorplan_SCRIPTS := $(common_SCRIPTS) flow/common/floorplan.tcl flow/common/scan_swap.tcl
 place_SCRIPTS := $(common_SCRIPTS) flow/common/place.tcl flow/common/scan_stitch.tcl
 cts_SCRIPTS := $(common_SCRIPTS) flow/common/cts.tcl

@@ -10,6 +10,7 @@ set scan_reset {}
 set scan_reset_edges {}
 set signal_wire_layers {}
 set max_wire_length 0
+set keep_port_buffers 0
 source flow/$level/settings.tcl
 set_thread_count $::env(THREADS)
 
@@ -52,6 +53,11 @@ if {[info exists ::env(INPUT_DEF)]} {
 } else {
   read_verilog $::env(NETLIST)
   link_design $level
+}
+
+# the layout tool's own settings, in the layout stages alone
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
 }
 
 set ::env(SIGNOFF_MODE) flow

@@ -38,6 +38,7 @@ set place_density 0.55
 # platform's average, and are cut for repeaters at 200 um.
 set signal_wire_layers {M4 M5}
 set max_wire_length 200
+set keep_port_buffers 1
 
 # routing
 set min_route_layer M2

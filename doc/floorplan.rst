@@ -301,12 +301,12 @@ Power grid
 Layer              Width (um) Pitch (um)  Reaches
 ================== ========== =========== ============================
 M1, M2             0.018      rows        cell rails
-M5                 0.12       10.8        the rails, over the rows
+M5                 0.12       5.4         the rails, over the rows
 M5 over banks      0.12       4.32        bank supply straps on M4
-M6                 0.288      21.6        M5 and M7
-M7                 0.544      21.6        M6 and M8
+M6                 0.288      10.8        M5 and M7
+M7                 0.544      10.8        M6 and M8
 M7 over tiles      0.544      5.4         tile supply pins on M6
-M8, M9             1.6        16.0        the bumps
+M8, M9             1.6        8.0         the bumps
 ================== ========== =========== ============================
 
 Each pitch holds one VDD and one VSS strap. The vias from M6 to M7 use a cut
@@ -314,18 +314,24 @@ pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, since the
 default arrays break the kit's via spacing there.
 
 The block is fed from a bump array on M9. As an integration assumption the
-bumps stand 40 um apart in both directions, in columns that alternate between
-VDD and VSS, so that each supply has one bump per 80 x 40 um. The M9 straps
-are placed so that every bump column lies on a strap of its own supply, and
-each bump is a 1.6 x 16 um supply pin on that strap (57 for VDD and 66 for
-VSS). The IR check feeds the grid at these pins.
+bumps stand 40 um apart in both directions and alternate between VDD and
+VSS like a checkerboard, so that each supply has one bump per 1,600 um2 and
+no cell is more than 40 um from a bump of either supply. Each bump is
+a 16 um long supply pin on every M9 strap of its own supply that it covers,
+two or three straps. The IR check feeds the grid at these pins.
 
 The static drop is shared between the levels: at most 1% inside a tile,
 from its M6 pins to its cells, and at most 2% at the top, from the bumps to
 the tile pins, the bank pins and the top's cells. Each bank counts as 3 mW
-while accessed. The block's power is not yet measured. At an assumed
-1.6 W/mm2 a bump supplies about 7 mA. Spread through the
-M8 and M9 mesh (about 4 ohm a square for each supply on each layer), that
-drops about 3 mV, or 0.5% of 0.7 V, before the straps below M8. The measured
-figure is the sign-off IR check's, once the tiles' and the top's power are
-known.
+while accessed.
+
+The first whole sign-off run of the top (``top_signoff_1``) drew 0.58 W,
+about 2.1 W/mm2 over the die, and dropped 9.0% on VDD and 12.3% on VSS with
+the grid of half the strap density below M8, a 16 um mesh pitch and bumps
+in columns of one supply. The drop was highest over the bank band, 40 to
+86 mV, and lowest over the tiles, whose own grid carries M7 at 5.4 um. At
+that density the straps below M8 each carry a few milliamperes over 20 um
+spans of 2 to 6 ohm/um, which accounts for most of it, and the spread from
+one bump through a 1.6 um strap the rest. The denser grid above halves the
+span and doubles the strap count on M5, M6 and M7, and the checkerboard and
+the finer mesh shorten the path from each bump.

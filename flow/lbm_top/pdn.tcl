@@ -8,9 +8,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 set mesh_offset [expr {($bump_pitch - $mesh_pitch) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
@@ -35,8 +35,9 @@ add_pdn_connect -grid tile -layers {M7 M8}
 
 pdngen
 
-# bump landings: one column of bumps every bump pitch, alternating between
-# the supplies, each bump a pin on the nearest m9 strap of its net
+# bump landings: a bump every bump pitch in both directions, the supplies
+# alternating like a checkerboard, each bump a pin on every m9 strap of its
+# net that it covers
 set block [ord::get_db_block]
 set m9 [[$block getTech] findLayer M9]
 set half_length [ord::microns_to_dbu [expr {$bump_length / 2}]]
@@ -58,20 +59,18 @@ foreach name {VDD VSS} {
 set core [$block getCoreArea]
 set column 0
 for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-  set name [expr {$column % 2 ? "VSS" : "VDD"}]
-  incr column
-  set best {}
-  foreach strap $straps($name) {
-    set distance [expr {abs(([lindex $strap 0] + [lindex $strap 2]) / 2 - $x)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance {*}$strap]
+  set row 0
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    set name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    incr row
+    foreach strap $straps($name) {
+      lassign $strap x0 y0 x1 y1
+      if {($x0 + $x1) / 2 < $x - $half_length || ($x0 + $x1) / 2 > $x + $half_length} continue
+      if {$y - $half_length < $y0 || $y + $half_length > $y1} continue
+      set pin [odb::dbBPin_create $bterms($name)]
+      odb::dbBox_create $pin $m9 $x0 [expr {$y - $half_length}] $x1 [expr {$y + $half_length}]
+      $pin setPlacementStatus FIRM
     }
   }
-  lassign $best distance x0 y0 x1 y1
-  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    if {$y - $half_length < $y0 || $y + $half_length > $y1} continue
-    set pin [odb::dbBPin_create $bterms($name)]
-    odb::dbBox_create $pin $m9 $x0 [expr {$y - $half_length}] $x1 [expr {$y + $half_length}]
-    $pin setPlacementStatus FIRM
-  }
+  incr column
 }

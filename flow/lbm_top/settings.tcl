@@ -28,7 +28,7 @@ set tap_distance 25
 # power grid
 set bump_pitch 40.0
 set bump_length 16.0
-set mesh_pitch 16.0
+set mesh_pitch 8.0
 set mesh_width 1.6
 
 # placement

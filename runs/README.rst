@@ -38,4 +38,6 @@ top-first-route       f547199   place       +18.7     0          +20.7   not run
 top-first-route       0ecb367   place       +14.5     0          +24.4   not run   not run   9,356
 top-first-route       0ecb367   grt         -329.3    -99,967    +5.6    0         not run   10,411
 top-first-route       0ecb367   route       -10.4     -19.8      +7.6    0         0         not read
+top_signoff_1         0ecb367   route       -16.0     -139.9     not     0         0         not read
+                                                                 read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

@@ -24,7 +24,9 @@ the tile's second run. Both modes were timed at SS and FF.
   PASS  clocks       16 of 16 items passed, 1437 s
   PASS  mutants      2 of 2 items passed, 3075 s
 
-Every other check that ran passed: lock, size, design, placement, grid,
+The DRC check was stopped unfinished after 85 minutes, when the ECO
+stage's layout superseded this one, so the drc, goals, levels, faults and
+record checks have no verdict in this run. Every other check passed: lock, size, design, placement, grid,
 rtl, equiv, bench, coverage, macros, parasitics, corners, lvs, exceptions,
 constrained, sdc, gatesim and routing. The power check shows that each tile
 counts with its own run's power (58.48 mW), as the second design review's

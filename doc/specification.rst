@@ -103,9 +103,9 @@ A1       request register, 19 read addresses from constant offsets,  bank pair
 S        address at the SRAM, sampled at the end of the cycle        bank pair
 R0       SRAM data 218 ps after the clock, buffer select, select     bank pair
          register
-R1       lane rotation (wiring), transport register                  transport strip
+R1       lane rotation (wiring), transport register                  tile channel
 T0 to TL tile, from input register to output register                tile
-W0       result register, at the tile's east edge                    transport strip
+W0       result register, at the tile's east edge                    tile channel
 W1       transport register, load data select                        transport strip
 W2       write register, drives the write data of both banks of the  bank pair
          pair
@@ -119,8 +119,10 @@ the register's setup time, for the buffer select and the wire within the
 pair's channel. Every other stage is a register-to-register hop of at most
 about 500 um with little logic. The controller's requests reach the 19 pairs
 through a request register in each pair (A1). The tile's outputs are weak
-drivers, so their first register (W0) stands at the tile's east edge, and
-W1 carries the results along the strip to the pair's column.
+drivers, so their first register (W0) stands beside its ``f_out`` pin in
+the channel east of the tile, and W1 carries the results along the strip to
+the pair's column. The tile's inputs leave it little of the cycle, so each
+R1 register stands beside its ``f_in`` pin in the channel west of the tile.
 
 The last write of a timestep is made ``L + 9`` cycles after the cycle A of
 its address, where ``L`` is the tile latency. The cycle A of the next

@@ -45,8 +45,9 @@ north band     18.4 to 479.8           199.8 to 368.8   two rows of bank pairs i
 transport      18.4 to 479.8           163.9 to 199.8   R1 and W0 registers, gather stages,
 strip                                                   load select, coefficient and clock
                                                         enable distribution
-tile row       67.8 to 429.3           1.1 to 163.9     four tiles in lane order, 12 um plain
-                                                        channels between them
+tile row       49.7 to 447.3           1.1 to 163.9     four tiles in lane order, 24 um
+                                                        channels between them that hold the W0
+                                                        and R1 registers
 south pair     441.3 to 488.7          79.9 to 163.9    the 19th bank pair (direction 18)
 port strip     1.1 to 17.3, and        1.1 to 368.8     port registers, output FIFO, register
                1.1 to 66.7 beside                       file, command crossing
@@ -54,9 +55,9 @@ port strip     1.1 to 17.3, and        1.1 to 368.8     port registers, output F
 ============== ======================= ================ ========================================
 
 Rows exist only where logic belongs: in the port strip, the transport strip,
-the bank pair channels and the channel of the south pair. The rows of the
-plain channels between the tiles, beside the tile row east of it, and in the
-gaps between bank columns are removed. The 1.1 um margins below the tile row
+the bank pair channels, the channel of the south pair and the channels
+beside each tile. The rows east of the data flow beside the tile row and in
+the gaps between bank columns are removed. The 1.1 um margins below the tile row
 and above the bank rows are closed to wires, since the router would
 otherwise run long east to west wires along them.
 
@@ -121,19 +122,24 @@ Channels
 =================== ======== ======================= ======================
 Channel             Width    Nets                    Share of tracks
 =================== ======== ======================= ======================
-between tiles       12.0 um  305 results of the west 79% at the north end,
-                             tile, 305 inputs of the falling to nothing at
-                             east tile               the south end
-west of tile 0      66.7 um  305 inputs of tile 0    below 20%
-east of tile 3      12.0 um  305 results of tile 3   40%
+between tiles       24.0 um  305 results of the west about 720 nets over
+                             tile, 305 inputs of the 1,000 tracks at the
+                             east tile, their        north end
+                             registers
+west of tile 0      48.6 um  305 inputs of tile 0    below 20%
+east of tile 3      24.0 um  305 results of tile 3   40%
 bank pair           14.0 um  128 read, 128 write,    46% north to south
                              about 30 address and
                              control nets
 =================== ======== ======================= ======================
 
-The channels between tiles are at the specification's limit of 12 um. They
-carry wires only, and the tile pins on M4 are reached from M3 and M5 in the
-channel. Each bank pair's channel holds its address, select and write
+Each W0 register stands beside its ``f_out`` pin and each R1 register
+beside its ``f_in`` pin, in rows kept in the channels, because a tile's
+outputs are weak and its inputs leave it little of the cycle. With 12 um
+channels the first global route counted 543 tracks where 720 nets leave a
+channel northward, so the channels are 24 um wide. The requirements allow
+plain channels of at most 12 um between tiles. These channels hold logic,
+and their width is listed among the open items. Each bank pair's channel holds its address, select and write
 registers, about 300 flip-flops in 990 um2 of rows. Its pin faces carry 267
 pins on each side at a pitch of 0.288 um on M4.
 
@@ -253,10 +259,9 @@ west end of the strip (582 um), is shorter than the least reach in the table
 at 5% OCV (737 um, BUFx4 LVT on M5). With BUFx8 SLVT on M6 and M7 it leaves
 about 280 ps for clock skew and for the selects in front of R1 and W1. The
 wire from W0 to W2 would fit in one cycle without W1, and R1 can stand at the
-tile. Between the tiles, R1 to the tile runs down a channel without rows, as
-one repeater in the strip and an unbroken wire. A 200 um stage of BUFx8 SLVT on M5 takes 116 ps,
-which with the flop's 72 ps is well inside the 408 ps that the tile's input
-budget leaves to the top. The request fan-out hangs a branch on its trunk at
+tile. The layout places R1 there, beside each ``f_in`` pin, so that the
+long hop is R0 to R1 and the tile's input sees only a short wire. A 200 um
+stage of BUFx8 SLVT on M5 takes 116 ps. The request fan-out hangs a branch on its trunk at
 each of the ten pair channels, one per 51 um, and a BUFx4 at each branch adds
 0.5 fF to a segment of 17 to 40 fF. That load was not timed.
 

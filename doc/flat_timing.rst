@@ -80,13 +80,36 @@ session leaves ``<view>_<mode>_<corner>.log`` with its worst paths.
 Status
 ------
 
-The top ends at placement, before its clock tree, so ``make flat-timing``
-fails with ``lbm_top ends at stage place, before its clock tree``. On an
-earlier placed top, a flat session in the functional mode at SS read the four
-tile SPEFs under their instance paths and then stopped on 13,416 pins without
-parasitics, none of them inside a tile and the first of them register clock
-pins on the top's clock net, which has no wires before the tree. The
-comparison with the views has therefore not been run.
+The top after its ECO stage on the routed database (commit 583d537), with
+the tile routed at 0ecb367, gives the figures below in ps (``make
+flat-timing-lbm_top``). Into-block and out-of-block columns are the slack of
+paths that end at or start from a tile pin, timed flat through the tile's own
+registers.
+
+====== ====== ===== ======== ======== ====== ========== ========== =========== ===========
+Mode   Corner View  WNS      TNS      Hold   Into,      Into,      Out of,     Out of,
+                                             setup      hold       setup       hold
+====== ====== ===== ======== ======== ====== ========== ========== =========== ===========
+func   SS     flat  -17.69   -307.13  +20.17 +0.02      +54.55     +60.22      +44.42
+func   SS     macro -17.69   -178.10  +31.14 -1.38      +40.70     +60.33      +43.65
+func   FF     flat  +114.63  0        +4.30  +288.09    +26.87     +300.35     +17.05
+func   FF     macro +125.80  0        +4.30  +286.10    +22.37     +301.27     +16.75
+shift  SS     flat  +261.98  0        +31.76 +4,330.14  +313.86    none        none
+shift  SS     macro +261.98  0        +31.14 +1,941.61  +40.70     +2,017.38   +43.65
+shift  FF     flat  +484.40  0        +4.30  +4,609.17  +168.94    none        none
+shift  FF     macro +484.40  0        +4.30  +2,446.99  +22.37     +2,466.42   +16.75
+====== ====== ===== ======== ======== ====== ========== ========== =========== ===========
+
+The worst setup path lies in the top's own logic (from the 19th pair's select
+register to an R1 register), so flat and view-based timing agree on it, and
+both agree with the sign-off run (``top_signoff_2``, -17.69 ps). The check
+fails on that slack. Flat hold at SS (+20.17 ps) also counts the tiles'
+internal paths, which the views leave out. At the tile's inputs the views
+read setup 1.4 ps worse and hold 13.9 ps worse than flat timing, and at its
+outputs within 0.8 ps, so they are close to flat timing and on the safe side
+at the tile's pins. In the shift mode flat timing finds no path
+out of a tile, because OpenSTA passes only the falling edge through the
+tile's clock gate with ``scan_en`` held at 1.
 
 The routed tile alone (``make flat-timing-lbm_tile``) gives the figures below
 in ps, in 75 seconds at four threads. They agree with the sign-off run of the

@@ -124,26 +124,25 @@ and exited with 1 after 51 s.
 Results
 -------
 
-Runs on the tile routed through detailed routing and the top placed (stage
-``place``, before its clock tree), with four tiles.
+Runs on the tile routed through detailed routing (commit 0ecb367) and the
+top through its ECO stage on the routed database (commit 583d537), with four
+tiles. The top's netlist runs with the tiles' own layout netlists.
 
 =============== ================================ ======================================
 Check           ``lbm_tile``                     ``lbm_top``
 =============== ================================ ======================================
-scan shift      pass: 11 chains of 854 and 855   pass: 17 own chains of 292 to 837, and
-                                                 44 tile chains at the tile pins
-four-state RTL  pass                             pass
-four-state      fail: ``scan_out`` unknown in    fail: ``scan_out`` unknown in all 897
-netlist         all 300 samples                  clock samples
-equivalence     pass, 21 s                       pass, 14 s
+scan shift      pass: 11 chains of 854 and 855   pass: 17 own chains over 4,002 cycles,
+                                                 and 44 tile chains at the tile pins
+four-state RTL  pass                             pass, 904 samples
+four-state      pass: 300 samples, 0 unknown     pass: 904 samples, 0 unknown
+netlist
+equivalence     pass                             pass, ``scan_en`` held at 0
 =============== ================================ ======================================
 
-The four-state failures of the netlists have one cause. The chains end on
-registers that the reset does not set, such as the delay line and the
-products, so their ``scan_out`` stays unknown in the functional mode. At
-the tile 10 of the 11 outputs are unknown, and at the top 10 of its own 17
-chains and every tile chain. Ending each chain on a register that the reset
-sets (a valid bit or a state register) would clear it.
+Every chain of both levels now ends on a register that the reset sets, so
+``scan_out`` is known after reset in the functional mode, at the tile since
+the first whole sign-off run and at the top since its chains were stitched
+again with that rule before its first routing.
 
 Clock tree and utilization
 --------------------------
@@ -277,6 +276,16 @@ modes.
 ======================================================= ==============================================
 Run                                                     Result
 ======================================================= ==============================================
+``make clock-tree-lbm_top`` on the ECO stage's layout   fail, 8 of 34 checks. Skew 61.9 ps at SS on
+(commit 583d537)                                        ``clk`` (409.2 to 471.2 ps), mean 425.3 ps,
+                                                        latest flop 471.2 ps against 500 ps. The
+                                                        SRAM pins lead the mean by -9.3 to 105.9
+                                                        ps at SS, one of them (pair 18, bank A)
+                                                        9.3 ps late. One port register,
+                                                        ``u_stream_load.position[12]``, is 35.4
+                                                        ps from the mean at SS. The tiles' flops
+                                                        lie -16.9 to +54.2 ps from the mean. Each
+                                                        failing check fails in both modes.
 ``make clock-tree-lbm_top CLOCK_STAGE=cts``             fail, 2 of 34 checks (insertion in both
                                                         modes). The latest ``clk`` flip-flop is at
                                                         489.1 ps at SS and the mean at 465.9 ps,

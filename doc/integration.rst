@@ -5,9 +5,9 @@ The subsystem is integrated as one hard block, ``lbm_top``, which contains
 four instances (``N_TILES``) of the hardened tile ``lbm_tile`` and 38
 ``fakeram_256x128`` macros. The chip carries 16 such blocks. The block is
 L-shaped, with all its signal pins on the west edge, and it takes its supply
-from a bump array on M9. The tile is routed and its views are built and
-checked. The top is not yet routed, so its views are not yet built, and its
-figures here are either design values or marked as not yet measured.
+from a bump array on M9. Both levels are routed and their views are built
+by ``make handoff``. The top is not signed off; its open items are listed
+with the project's status.
 
 Outline and pins
 ----------------
@@ -78,16 +78,19 @@ FF     0.77 V   0 C          hold
 ====== ======== ============ =================================
 
 As an integration assumption the bumps stand 40 um apart in both
-directions, in columns that alternate between VDD and VSS. Each bump is a
-1.6 x 16 um pin on an M9 strap of its own supply, and the M8 and M9 mesh
-below has 1.6 um straps at a pitch of 16 um. The static IR drop is at most
+directions and alternate between VDD and VSS like a checkerboard. Each bump
+is a 16 um long pin on every M9 strap of its own supply that it covers, and
+the M8 and M9 mesh below has 1.6 um straps at a pitch of 8 um. The static IR drop is at most
 3% of the supply, of which 2% is spent at the top level and 1% inside each
 tile, counted with every SRAM at 3 mW while accessed. The chip's drop to the
 bumps is not part of this share.
 
 The block draws its highest current during a run, when all 38 SRAMs are
-accessed in every cycle (114 mW for the SRAMs alone). The total power has not
-yet been measured.
+accessed in every cycle (114 mW for the SRAMs alone). The sign-off power
+check of the top's second whole run puts the block at 0.58 W in the
+testbench's sustained workload, with each tile at 58.5 mW; the SRAMs'
+share is an estimate, since their model is typical only. The top's static
+drop in that run was 2.12% on VDD and 2.70% on VSS, over its 2% share.
 
 Clocks
 ------
@@ -103,8 +106,9 @@ The clock uncertainty is 20 ps for setup and 8 ps for hold on both clocks in
 every mode. The block has no clock divider, PLL or generated clock. Each tile
 gates its own clock at the root of its tree, inside its macro.
 
-The insertion delay of the top's ``clk`` and ``pclk`` trees is to be
-measured after the top's clock tree is built. The tile's insertion delay,
+The top's ``clk`` tree reaches its flip-flops at 409 to 471 ps at SS (mean
+425 ps) and its ``pclk`` tree at 133 to 140 ps, on the ECO stage's layout at
+commit 583d537 (``make clock-tree-lbm_top``). The tile's insertion delay,
 from its ``clk`` pin to its registers for a rising edge, is read from its
 Liberty views (``max_clock_tree_path`` and ``min_clock_tree_path``, written
 by ``make handoff-lbm_tile`` from an empty build at commit 91ecaf6). It

@@ -126,9 +126,11 @@ and corner, and the SS and FF views kept every port arc. Most of the leakage
 left is in SLVT cells: 602 registers and 655 port path cells are kept by rule,
 and about 5,100 cells of the multiplier and tree paths have no slack to give.
 
-The top has not been recovered, because it is not routed yet. Its placed
-layout already meets the mix: of 70,927 counted cells, 66.5% are RVT and
-20.4% SLVT, with 159.2 uW of leakage at TT, of which 146.3 uW is in the SLVT
-cells. Its 42 macros add 4.9 mW, all from the SRAMs' typical view, so that
+Neither level's final layout has been recovered yet, because the recovery
+stage is not yet part of the flow. Both already meet the mix (``make
+vt-report``). The tile routed at 0ecb367 has 58,567 counted cells, 16.1%
+SLVT and 42.7% RVT, with 98.9 uW of leakage at TT. The top after its ECO
+stage at 583d537 has 75,120 counted cells, 17.1% SLVT, 10.5% LVT and 72.4%
+RVT, with 151.2 uW at TT, of which 130.8 uW is in the SLVT cells. Its 42 macros add 4.9 mW, all from the SRAMs' typical view, so that
 figure is an estimate. The tiles' views carry no leakage, and the tiles'
 leakage is the tile level's, four times over.

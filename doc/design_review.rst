@@ -194,4 +194,6 @@ Second review
      - None in the design. The top's sign-off configuration takes each
        tile's power from the tile's own sign-off run, which is the default
        for a hardened block.
-     - the first complete sign-off run of the top, not yet run
+     - the top's sign-off power check, whose report notes that each
+       ``lbm_tile`` counts with the 58.48 mW of its own run (runs
+       ``top_signoff_1`` and ``top_signoff_2``)

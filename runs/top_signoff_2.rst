@@ -55,6 +55,12 @@ R1 register of tile 0, across the whole tile row. An ECO with a setup margin of 
 
 The slew miss is one input of a cell that the ECO stage's repair rebuilt.
 
+Two further tries on the ECO stage's layout were not kept. A second pass of
+the same repair changed nothing, since its own timer reads the layout as
+met (+0.3 ps). With the layout tool's sign-off aim set, the repair read the
+layout at -938 ps and undid its first round, so that aim's default factors
+do not serve this design as they stand.
+
 Next fixes
 ----------
 

@@ -41,5 +41,5 @@ top-first-route       0ecb367   route       -10.4     -19.8      +7.6    0      
 top_signoff_1         0ecb367   route       -16.0     -139.9     not     0         0         not read
                                                                  read
 top-first-route       583d537   route       -67.6     -6,761     +6.1    0         0         not read
-top_signoff_2         583d537   eco         -17.7     -176.7     +31.1   0         0         not read
+top_signoff_2         583d537   eco         -17.7     -176.7     +4.3    0         0         not read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

@@ -21,9 +21,18 @@ GDS and taken through every check with ``--record``.
           fail drop/VDD: 2.1163 % (at most 2), 14.8 mV at clkbuf_leaf_10_clk (243.648, 283.23)
           fail drop/VSS: 2.6956 % (at most 2), 18.9 mV at clkbuf_leaf_33_clk (397.818, 368.82)
 
+  PASS  mutants      2 of 2 items passed, 3306 s
+  PASS  drc          3 of 3 items passed, 6299 s
+          note: the deck ran on 548 of the die's 2738 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF FAIL lbm_top (not signed off): 26 passed; failed: ir, slack, electrical
+
 Lock, size, design, placement, grid, bench, rtl, macros, coverage, equiv,
 parasitics, corners, lvs, exceptions, constrained, sdc, routing and gatesim
-passed as well. Each failure is listed in ``signoff/pending``.
+passed as well. The run took 105 minutes, most of it in DRC, and recorded
+its figures (hold +4.3 ps, 582 mW, timestep fill 20 cycles). Each failure is
+listed in ``signoff/pending``.
 
 ================= ================== ================== ==================
 Check             First run          This run           Limit

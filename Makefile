@@ -5,15 +5,15 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 PYTHON ?= python3
-ABSTRACT_SOURCE ?= route
+ABSTRACT_SOURCE ?= recover
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 LEVELS := lbm_tile lbm_top
-STAGES := synth floorplan place cts grt route eco
-ROUTED_STAGES := route eco
+STAGES := synth floorplan place cts grt route eco recover
+ROUTED_STAGES := route eco recover
 synth_FILE := 1_synth
 floorplan_FILE := 2_floorplan
 place_FILE := 3_place
@@ -21,15 +21,23 @@ cts_FILE := 4_cts
 grt_FILE := 5_grt
 route_FILE := 6_route
 eco_FILE := 7_eco
+recover_FILE := 8_recover
+
+# leakage recovery margins in ps: a pin above its margin may lose slack down
+# to it, one below loses none
+RECOVER_SETUP_MARGIN := 10.0
+RECOVER_HOLD_MARGIN := 5.0
 
 # design inputs of each level
 lbm_tile_RTL := rtl/lbm_clock_gate.sv $(filter-out rtl/lbm_tile.sv,$(wildcard rtl/lbm_tile_*.sv)) rtl/lbm_tile.sv
-lbm_tile_LAST := route
+lbm_tile_ROUTED := route
+lbm_tile_LAST := recover
 lbm_top_RTL := $(wildcard rtl/*.sv)
 lbm_top_BLACKBOXES := lbm_tile
 lbm_top_MACROS := fakeram_256x128
 lbm_top_BLOCKS := lbm_tile
-lbm_top_LAST := eco
+lbm_top_ROUTED := eco
+lbm_top_LAST := recover
 
 -include $(wildcard flow/*.mk)
 
@@ -41,6 +49,7 @@ cts_SCRIPTS := $(common_SCRIPTS) flow/common/cts.tcl
 grt_SCRIPTS := $(common_SCRIPTS) flow/common/grt.tcl
 route_SCRIPTS := $(common_SCRIPTS) flow/common/route.tcl
 eco_SCRIPTS := $(common_SCRIPTS) flow/common/eco.tcl
+recover_SCRIPTS := $(common_SCRIPTS) flow/common/extract.tcl flow/common/recover.tcl
 abstract_SCRIPTS := $(common_SCRIPTS) flow/common/abstract.tcl
 gds_SCRIPTS := $(common_SCRIPTS) flow/common/gds.tcl $(GDS_WRITER)
 
@@ -79,6 +88,10 @@ build/%/6_route.stamp: build/%/5_grt.stamp FORCE
 
 build/%/7_eco.stamp: build/%/6_route.stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(eco_SCRIPTS) $(ECO_REPAIR) $(call level_files,$*)
+
+build/%/8_recover.stamp: build/%/$$($$($$*_ROUTED)_FILE).stamp FORCE
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $(OPENROAD) $(RECOVER_SETUP_MARGIN) $(RECOVER_HOLD_MARGIN)" \
+	  $< $(recover_SCRIPTS) $(call level_files,$*)
 
 build/%/abstract.stamp: build/%/$$($$(ABSTRACT_SOURCE)_FILE).stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $(ABSTRACT_SOURCE)" $< $(abstract_SCRIPTS) $(call level_files,$*)
@@ -120,6 +133,19 @@ build/%/7_eco.odb: build/%/7_eco.stamp | build/%/6_route.odb
 	  ECO_REPAIR=$(ECO_REPAIR) \
 	  $(PNR) flow/common/eco.tcl 2>&1 | tee build/$*/7_eco.log
 
+# Leakage recovery on the routed database: OpenROAD extracts the wires as
+# sign-off does, then cells are swapped to a higher threshold voltage where
+# timing allows. Swapped masters have the same size, so the wires and their
+# SPEF stand.
+build/%/8_recover.odb: build/%/8_recover.stamp | build/%/$$($$($$*_ROUTED)_FILE).odb
+	$(call layout_env,$*) CORNERS=SS CLOCK_TREE_BUILT=1 INPUT_DEF=build/$*/$($($*_ROUTED)_FILE).def \
+	  OUTPUT=build/$*/8_recover_wires $(OPENROAD) flow/common/extract.tcl 2>&1 | tee build/$*/8_recover_wires.log
+	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 PARASITICS=extracted SPEF=build/$*/8_recover_wires.spef \
+	  SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) HOLD_MARGIN=$(RECOVER_HOLD_MARGIN) \
+	  INPUT_DB=build/$*/$($($*_ROUTED)_FILE).odb OUTPUT=build/$*/8_recover \
+	  $(PNR) flow/common/recover.tcl 2>&1 | tee build/$*/8_recover.log
+	cp build/$*/8_recover_wires.spef build/$*/8_recover.spef
+
 # how a saved stage is timed again: its clock tree and its wires
 timing_env = CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(1)),0,1) \
   PARASITICS=$(if $(filter floorplan place cts,$(1)),placement,$(if $(filter $(ROUTED_STAGES),$(1)),extracted,global_routing))
@@ -127,7 +153,7 @@ timing_env = CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(1)),0,1) \
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view takes the slow clock to output.
 abstract_env = $(call layout_env,$(1)) SDC_MODE=abstract INPUT_DB=build/$(1)/$($(ABSTRACT_SOURCE)_FILE).odb \
-  $(call timing_env,$(ABSTRACT_SOURCE))
+  $(call timing_env,$(ABSTRACT_SOURCE)) SPEF=build/$(1)/$($(ABSTRACT_SOURCE)_FILE).spef
 
 build/%/abstract/lbm_tile.lef: build/%/abstract.stamp | build/%/$$($$(ABSTRACT_SOURCE)_FILE).odb
 	mkdir -p build/$*/abstract

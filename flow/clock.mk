@@ -30,7 +30,7 @@ clock_stage = $(or $(CLOCK_STAGE),$($(1)_LAST))
 clock_layout = build/$(1)/$(if $(CLOCK_STAGE),$($(CLOCK_STAGE)_FILE),final)
 
 # parasitics as the flow times each stage
-clock_parasitics = $(if $(filter route eco,$(call clock_stage,$(1))),extracted,$(if $(filter grt,$(call clock_stage,$(1))),global_routing,placement))
+clock_parasitics = $(if $(filter $(ROUTED_STAGES),$(call clock_stage,$(1))),extracted,$(if $(filter grt,$(call clock_stage,$(1))),global_routing,placement))
 
 .PHONY: clock-tree utilization
 clock-tree: $(foreach level,$(LEVELS),clock-tree-$(level))

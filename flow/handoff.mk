@@ -18,7 +18,7 @@ $(foreach level,$(LEVELS),$(eval handoff-$(level): handoff-routed-$(level) $$($(
 # Every view is taken from a routed layout. The check stands first among the
 # prerequisites, so that a level that ends earlier stops the target before
 # anything is built.
-handoff_routed = case "$($(1)_LAST)" in route|eco) ;; \
+handoff_routed = case "$($(1)_LAST)" in route|eco|recover) ;; \
   *) echo "handoff: fail, $(1) ends at stage $($(1)_LAST), and the hand-off views need it routed"; exit 1;; esac
 $(foreach level,$(LEVELS),$(eval handoff-routed-$(level): ; @$$(call handoff_routed,$(level))))
 

@@ -11,12 +11,7 @@ power_env = LEVEL=$(1) BLOCKS="$($(1)_BLOCKS)" SDC=constraints/$(1).sdc THREADS=
 VT_SLVT_MAX ?= 28
 VT_RVT_MIN ?= 35
 
-# recovery margins in ps
-RECOVER_SETUP_MARGIN ?= 10.0
-RECOVER_HOLD_MARGIN ?= 5.0
-
 hardened := $(sort $(foreach level,$(LEVELS),$($(level)_BLOCKS)))
-latest_spef = build/$(1)/$($($(1)_LAST)_FILE).spef
 need_file = test -f $(1) || { echo "$(2): fail, $(1) does not exist"; exit 1; }
 
 # $(1) level, $(2) DEF, $(3) log
@@ -33,9 +28,11 @@ level_timing = $(call flat_parasitics,$(1),$(2),$(3)) && \
   $(PYTHON) scripts/flat_timing.py --level $(1) --flat-dir $(3) --out $(3) --sta "$(STA)" --jobs $(POWER_THREADS) \
     $(if $($(1)_BLOCKS),--blocks $($(1)_BLOCKS) --views macro)
 
-# timing views of a hardened level at SS and FF: $(1) level, $(2) database, $(3) prefix
+# timing views of a hardened level at SS and FF: $(1) level, $(2) database, $(3) prefix,
+# on the wires that the recovery stage extracted
 level_views = for corner in SS FF; do \
-  $(call power_env,$(1)) $(call timing_env,$($(1)_LAST)) SDC_MODE=abstract INPUT_DB=$(2) CORNERS=$$corner VIEW=lib \
+  $(call power_env,$(1)) $(call timing_env,recover) SPEF=build/$(1)/8_recover_wires.spef \
+    SDC_MODE=abstract INPUT_DB=$(2) CORNERS=$$corner VIEW=lib \
     OUTPUT=$(3)_$$corner OUTPUT_NAME=$(1)_$$corner $(power_pnr) flow/common/abstract.tcl > $(3)_$$corner.log 2>&1 \
     || { tail -5 $(3)_$$corner.log; exit 1; }; \
   done
@@ -47,26 +44,24 @@ vt-report-%:
 	mkdir -p build/vt/$*
 	$(call vt_report,$*,$(or $(VT_INPUT),build/$*/final.def),build/vt/$*/vt_report.log)
 
-# Recovery on the level's latest database, then the Vt mix and TT leakage,
-# sign-off timing in both modes at SS and FF, and for a hardened level its
-# timing views, each before and after.
+# Reports of the recovery stage: the Vt mix and TT leakage, sign-off timing
+# in both modes at SS and FF, and for a hardened level its timing views, each
+# before and after.
+recover_before = build/$(1)/$($($(1)_ROUTED)_FILE)
 recover-%:
-	@$(call need_file,build/$*/final.odb,recover)
-	@$(call need_file,build/$*/final.def,recover)
+	@$(call need_file,$(call recover_before,$*).def,recover)
+	@$(call need_file,build/$*/8_recover.def,recover)
+	@$(call need_file,build/$*/8_recover_wires.spef,recover)
 	mkdir -p build/vt/$*
-	$(call power_env,$*) $(call timing_env,$($*_LAST)) CORNERS="SS FF" SPEF=$(call latest_spef,$*) \
-	  SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) HOLD_MARGIN=$(RECOVER_HOLD_MARGIN) \
-	  INPUT_DB=build/$*/final.odb OUTPUT=build/vt/$*/recovered \
-	  $(power_pnr) flow/common/recover.tcl 2>&1 | tee build/vt/$*/recover.log
-	$(call vt_report,$*,build/$*/final.def,build/vt/$*/vt_before.log) \
+	$(call vt_report,$*,$(call recover_before,$*).def,build/vt/$*/vt_before.log) \
 	  || echo "vt: the mix before recovery misses a limit"
-	$(call vt_report,$*,build/vt/$*/recovered.def,build/vt/$*/vt_after.log)
-	$(call level_timing,$*,build/$*/final.def,build/vt/$*/timing_before)
-	$(call level_timing,$*,build/vt/$*/recovered.def,build/vt/$*/timing_after)
+	$(call vt_report,$*,build/$*/8_recover.def,build/vt/$*/vt_after.log)
+	$(call level_timing,$*,$(call recover_before,$*).def,build/vt/$*/timing_before)
+	$(call level_timing,$*,build/$*/8_recover.def,build/vt/$*/timing_after)
 	$(if $(filter $*,$(hardened)), \
 	  mkdir -p build/vt/$*/views && \
-	  $(call level_views,$*,build/$*/final.odb,build/vt/$*/views/before) && \
-	  $(call level_views,$*,build/vt/$*/recovered.odb,build/vt/$*/views/after) && \
+	  $(call level_views,$*,$(call recover_before,$*).odb,build/vt/$*/views/before) && \
+	  $(call level_views,$*,build/$*/8_recover.odb,build/vt/$*/views/after) && \
 	  for corner in SS FF; do \
 	    $(PYTHON) scripts/compare_views.py build/vt/$*/views/before_$$corner.lib build/vt/$*/views/after_$$corner.lib || exit 1; \
 	  done)

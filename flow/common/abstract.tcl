@@ -5,9 +5,7 @@ if {$::env(VIEW) eq "lef"} {
 } else {
   set_wire_rc -clock -layer M5
   if {$::env(PARASITICS) eq "extracted"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $::env(OUTPUT).spef
-    read_spef $::env(OUTPUT).spef
+    read_spef $::env(SPEF)
   } else {
     estimate_parasitics -$::env(PARASITICS)
   }

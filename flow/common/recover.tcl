@@ -344,9 +344,5 @@ if {$setup_after < $setup_floor || $hold_after < $hold_floor || $tns_after < $tn
 
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
-
-# the wires are unchanged, but the SPEF is written afresh for the new cells
-if {$::env(PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(OUTPUT).spef
-}
+# Only masters of the same size were swapped, so the wires and their SPEF
+# stand as they were.

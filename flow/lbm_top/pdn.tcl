@@ -56,11 +56,15 @@ foreach name {VDD VSS} {
   $bterm setIoType INOUT
   set bterms($name) $bterm
 }
+# The rows of bumps are centred on the core, so that the cells along the
+# north and south edges are as far from a bump as each other.
 set core [$block getCoreArea]
+set rows [expr {([$core yMax] - [$core yMin]) / $pitch}]
+set first_row [expr {[$core yMin] + ([$core yMax] - [$core yMin] - ($rows - 1) * $pitch) / 2}]
 set column 0
 for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
   set row 0
-  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set y $first_row} {$y < [$core yMax]} {incr y $pitch} {
     set name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     incr row
     foreach strap $straps($name) {

@@ -153,7 +153,7 @@ timing_env = CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(1)),0,1) \
 # Each corner's view is written in a session of its own, because with several
 # corners loaded every view takes the slow clock to output.
 abstract_env = $(call layout_env,$(1)) SDC_MODE=abstract INPUT_DB=build/$(1)/$($(ABSTRACT_SOURCE)_FILE).odb \
-  $(call timing_env,$(ABSTRACT_SOURCE)) SPEF=build/$(1)/$($(ABSTRACT_SOURCE)_FILE).spef
+  $(call timing_env,$(ABSTRACT_SOURCE))
 
 build/%/abstract/lbm_tile.lef: build/%/abstract.stamp | build/%/$$($$(ABSTRACT_SOURCE)_FILE).odb
 	mkdir -p build/$*/abstract

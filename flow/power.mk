@@ -28,11 +28,9 @@ level_timing = $(call flat_parasitics,$(1),$(2),$(3)) && \
   $(PYTHON) scripts/flat_timing.py --level $(1) --flat-dir $(3) --out $(3) --sta "$(STA)" --jobs $(POWER_THREADS) \
     $(if $($(1)_BLOCKS),--blocks $($(1)_BLOCKS) --views macro)
 
-# timing views of a hardened level at SS and FF: $(1) level, $(2) database, $(3) prefix,
-# on the wires that the recovery stage extracted
+# timing views of a hardened level at SS and FF: $(1) level, $(2) database, $(3) prefix
 level_views = for corner in SS FF; do \
-  $(call power_env,$(1)) $(call timing_env,recover) SPEF=build/$(1)/8_recover_wires.spef \
-    SDC_MODE=abstract INPUT_DB=$(2) CORNERS=$$corner VIEW=lib \
+  $(call power_env,$(1)) $(call timing_env,recover) SDC_MODE=abstract INPUT_DB=$(2) CORNERS=$$corner VIEW=lib \
     OUTPUT=$(3)_$$corner OUTPUT_NAME=$(1)_$$corner $(power_pnr) flow/common/abstract.tcl > $(3)_$$corner.log 2>&1 \
     || { tail -5 $(3)_$$corner.log; exit 1; }; \
   done

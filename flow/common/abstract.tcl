@@ -5,7 +5,9 @@ if {$::env(VIEW) eq "lef"} {
 } else {
   set_wire_rc -clock -layer M5
   if {$::env(PARASITICS) eq "extracted"} {
-    read_spef $::env(SPEF)
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(OUTPUT).spef
+    read_spef $::env(OUTPUT).spef
   } else {
     estimate_parasitics -$::env(PARASITICS)
   }

@@ -11,6 +11,10 @@ report_worst_slack -min
 
 # the last violations, repaired and rerouted in rounds on the routed database
 source $::env(ECO_REPAIR)
+# the level's own changes on the routed database
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
 check_placement
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def

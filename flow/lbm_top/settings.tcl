@@ -27,9 +27,12 @@ set tap_distance 25
 
 # power grid
 set bump_pitch 40.0
-set bump_length 20.0
+set bump_length 16.0
 set mesh_pitch 8.0
-set mesh_width 2.0
+set mesh_width 1.6
+# the mesh and bumps as the ECO stage reinforces them
+set eco_mesh_width 2.0
+set eco_bump_length 20.0
 
 # placement
 set place_density 0.55

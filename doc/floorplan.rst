@@ -311,10 +311,20 @@ M5 over banks      0.12       4.32        bank supply straps on M4
 M6                 0.288      10.8        M5 and M7
 M7                 0.544      10.8        M6 and M8
 M7 over tiles      0.544      5.4         tile supply pins on M6
-M8, M9             1.6        8.0         the bumps
+M8, M9             1.6        8.0         the bumps (floorplan)
+M8, M9             2.0        8.0         the bumps (after the ECO
+                                          stage)
 ================== ========== =========== ============================
 
-Each pitch holds one VDD and one VSS strap. The vias from M6 to M7 use a cut
+Each pitch holds one VDD and one VSS strap. The floorplan builds the mesh on
+M8 and M9 with 1.6 um straps and 16 um bump pads; the ECO stage widens the
+straps to 2.0 um, the kit's widest on M8 and M9, and draws the bumps again
+with 20 um pads in rows centred on the core (``flow/lbm_top/eco.tcl``). No
+signal is routed above M7, so this cannot move a cell or a wire. Built at the
+floorplan, the same mesh changed the power grid's vias under M7 enough to
+move the placement, and that layout ended detailed routing 114 ps short of
+680 ps, against 68 ps for the layout of 583d537, which the flow reproduces
+exactly (runs/top_signoff_3.rst). The vias from M6 to M7 use a cut
 pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, since the
 default arrays break the kit's via spacing there.
 
@@ -322,8 +332,9 @@ The block is fed from a bump array on M9. As an integration assumption the
 bumps stand 40 um apart in both directions and alternate between VDD and
 VSS like a checkerboard, so that each supply has one bump per 1,600 um2 and
 no cell is more than 40 um from a bump of either supply. Each bump is
-a 16 um long supply pin on every M9 strap of its own supply that it covers,
-two or three straps. The IR check feeds the grid at these pins.
+a 20 um long supply pin on every M9 strap of its own supply that it covers,
+two or three straps, and the rows are centred on the core, 23.9 um from its
+north and south edges. The IR check feeds the grid at these pins.
 
 The static drop is shared between the levels: at most 1% inside a tile,
 from its M6 pins to its cells, and at most 2% at the top, from the bumps to

@@ -78,9 +78,10 @@ FF     0.77 V   0 C          hold
 ====== ======== ============ =================================
 
 As an integration assumption the bumps stand 40 um apart in both
-directions and alternate between VDD and VSS like a checkerboard. Each bump
-is a 16 um long pin on every M9 strap of its own supply that it covers, and
-the M8 and M9 mesh below has 1.6 um straps at a pitch of 8 um. The static IR drop is at most
+directions and alternate between VDD and VSS like a checkerboard, with the
+rows centred on the core. Each bump is a 20 um pad, drawn as a pin on every
+M9 strap of its own supply that it covers, and the M8 and M9 mesh below has
+2.0 um straps at a pitch of 8 um. The static IR drop is at most
 3% of the supply, of which 2% is spent at the top level and 1% inside each
 tile, counted with every SRAM at 3 mW while accessed. The chip's drop to the
 bumps is not part of this share.

@@ -40,10 +40,18 @@ shares against the limits.
 Recovery
 --------
 
-``flow/common/recover.tcl`` reads the level's latest database (and its SPEF
-once it is routed) and writes a new database, DEF and SPEF with a list of the
-swaps. It loads SS and FF as two corners in the ``flow`` mode, in which
-``scan_en`` is free, so that the paths of both sign-off modes are timed.
+Recovery is the flow's last stage at both levels (``8_recover``), after
+routing at the tile and after the ECO stage at the top, so that ``make``, the
+sign-off runs and ``make signoff`` all take its result. It runs in two steps.
+OpenROAD first extracts the routed wires of the stage before into a SPEF, as
+sign-off extracts them: the layout tool's own extraction reads long wires
+faster, by up to 20 ps on the top's worst path (runs/top_signoff_3.rst).
+``flow/common/recover.tcl`` then reads the routed database with that SPEF
+and writes the recovered database and DEF with a list of the swaps; the
+wires, and so the SPEF, stand unchanged. It loads SS and FF as two corners in
+the ``flow`` mode, in which ``scan_en`` is free, so that the paths of both
+sign-off modes are timed. The tile's timing views are then written from the
+recovered database.
 
 These cells are never swapped:
 
@@ -75,21 +83,22 @@ the nearest first, and each stays taken back only if the path gains. The stage
 fails, and writes nothing, if the worst setup or hold slack or the total
 negative slack is then worse than before.
 
-The margins are 10 ps for setup and 5 ps for hold. The setup margin covers,
-with room to spare, the difference between the stage's own timing (the
-``flow`` mode on the router's extraction) and sign-off timing (the
-functional mode on OpenROAD's extraction), which was 4.1 ps on the routed
-tile (+6.2 ps against +10.3 ps). The hold margin equals the flow's own hold
-repair margin, so that recovery never takes a path below what repair left.
+The margins are 10 ps for setup and 5 ps for hold. The setup margin covered
+the difference between the stage's own timing and sign-off timing in the
+trial below, which read the router's extraction (4.1 ps on the routed tile,
++6.2 ps against +10.3 ps); the stage now reads sign-off's extraction, and
+what is left between the two is the mode (``flow`` against ``func``) and the
+timer. The hold margin equals the flow's own hold repair margin, so that
+recovery never takes a path below what repair left.
 
 Masters of one function and drive share their footprint across the three
 flavors, so a swap needs no new placement and, on a routed database, no new
 routing. Only the GDS must be written again.
 
-``make recover-<level>`` runs the stage on the level's latest database, then
-the Vt report, sign-off timing of the level alone in both modes at SS and FF
-(as in Flat timing across the hierarchy), and for the tile its SS and FF
-timing views, each before and after. The views must agree on every port arc
+``make recovery-report-<level>`` reads the stage's input and output: the Vt
+report, sign-off timing of the level alone in both modes at SS and FF (as in
+Flat timing across the hierarchy), and for the tile its SS and FF timing
+views, each before and after. The views must agree on every port arc
 within print rounding. The clock pin's minimum period is left out of that
 comparison, because it is the tile's own register-to-register limit.
 
@@ -97,7 +106,8 @@ Tile trial
 ----------
 
 The run tile_recovery_trial took the routed tile of the first whole sign-off
-run through ``make recover-lbm_tile`` in 6 minutes at four threads. It
+run through the stage, then a make target of its own, in 6 minutes at four
+threads. It
 swapped 14,029 of 29,167 candidates (10,439 LVT to RVT, 1,859 SLVT to RVT and
 1,731 SLVT to LVT).
 
@@ -125,6 +135,36 @@ Recovery saved 24% of the tile's leakage at TT. The TNS stayed 0 in every mode
 and corner, and the SS and FF views kept every port arc. Most of the leakage
 left is in SLVT cells: 602 registers and 655 port path cells are kept by rule,
 and about 5,100 cells of the multiplier and tree paths have no slack to give.
+
+Tile in the flow
+----------------
+
+The tile's recovery stage on the routed database of tile_signoff_2 (the
+same routing, bit for bit) swapped 16,507 of 29,713 candidates and took one
+back (``make recovery-report-lbm_tile``, run tile_signoff_3).
+
+=============================== ============== ==============
+Figure                          Before         After
+=============================== ============== ==============
+Counted cells                   58,567         58,567
+RVT                             42.7%          68.2%
+LVT                             41.2%          21.0%
+SLVT                            16.1%          10.9%
+Leakage at TT, RVT cells        3.11 uW        4.15 uW
+Leakage at TT, LVT cells        22.19 uW       13.79 uW
+Leakage at TT, SLVT cells       73.62 uW       57.35 uW
+Leakage at TT, total            98.92 uW       75.29 uW
+Setup WNS, func, SS             +11.32 ps      +11.20 ps
+Hold, func, FF                  +5.60 ps       +5.60 ps
+Hold, shift, FF                 +23.37 ps      +23.37 ps
+Setup WNS, stage timer, SS      +11.24 ps      +11.24 ps
+=============================== ============== ==============
+
+Recovery saved 24% of the tile's leakage at TT. The views kept every port
+arc. Setup at func/SS fell by 0.12 ps in OpenSTA, within the stage's 10 ps
+margin, while the stage's own timer read no change; hold did not move at any
+corner or mode. The tile's whole sign-off run on the recovered database
+passed (+11.2 ps setup, +5.6 ps hold).
 
 Neither level's final layout has been recovered yet, because the recovery
 stage is not yet part of the flow. Both already meet the mix (``make

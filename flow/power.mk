@@ -42,11 +42,11 @@ vt-report-%:
 	mkdir -p build/vt/$*
 	$(call vt_report,$*,$(or $(VT_INPUT),build/$*/final.def),build/vt/$*/vt_report.log)
 
-# Reports of the recovery stage: the Vt mix and TT leakage, sign-off timing
+# Reports of the recovery stage (make recovery-report-<level>): the Vt mix and TT leakage, sign-off timing
 # in both modes at SS and FF, and for a hardened level its timing views, each
 # before and after.
 recover_before = build/$(1)/$($($(1)_ROUTED)_FILE)
-recover-%:
+recovery-report-%:
 	@$(call need_file,$(call recover_before,$*).def,recover)
 	@$(call need_file,build/$*/8_recover.def,recover)
 	@$(call need_file,build/$*/8_recover_wires.spef,recover)

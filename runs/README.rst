@@ -42,4 +42,5 @@ top_signoff_1         0ecb367   route       -16.0     -139.9     not     0      
                                                                  read
 top-first-route       583d537   route       -67.6     -6,761     +6.1    0         0         not read
 top_signoff_2         583d537   eco         -17.7     -176.7     +4.3    0         0         not read
+tile_signoff_3        00585f4   recover     +11.2     0          +5.6    0         0         8,884
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

@@ -7,8 +7,8 @@ lbm_tile,excepted_endpoints,0
 lbm_tile,exceptions,2
 lbm_tile,hold_slack_ns,0.0056
 lbm_tile,period_ns,0.68
-lbm_tile,power_mw,58.4757
-lbm_tile,setup_slack_ns,0.011317
+lbm_tile,power_mw,57.7179
+lbm_tile,setup_slack_ns,0.011204
 lbm_tile,synth_cells,53284
 lbm_tile,timed_endpoints,38206
 lbm_tile,wire_length_um,251448

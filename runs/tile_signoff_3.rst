@@ -7,7 +7,8 @@ routed wires as sign-off does, and the stage swaps cells to a higher
 threshold voltage where setup and hold allow. Routing is untouched; the
 routed database before the stage is bit for bit that of tile_signoff_2
 (its DEF has the same hash). The recovered tile was streamed to GDS and
-taken through every check with ``--record``. It ended in SIGNOFF PASS after
+taken through every check with ``--record``. Its picture is
+``tile_recover_fa27643.png`` (routing as in ``tile_route_097540c.png``). It ended in SIGNOFF PASS after
 24 minutes at four threads.
 
 ::

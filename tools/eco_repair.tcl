@@ -4,18 +4,5 @@ set_opt_config -area_per_period 20
 repair_routed_timing -all_gains -more_rounds -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
-# A second pass aims at sign-off's reading. The layout tool's extraction
-# reads long wires faster than sign-off's extraction of the same layout:
-# after the first pass the top met 680 ps in its own timer and missed it by
-# 17.7 ps at sign-off (runs/top_signoff_3.rst). Late data are read 3%
-# slower, without crosstalk, which sign-off does not count, and slew is held
-# to 300 ps against the libraries' 320 ps.
-set_signoff_aim -share 1.03 -coupling 1 -stacks 0 -early 1 -ports 0
-set_max_transition 300 [current_design]
-repair_routed_timing -all_gains -more_rounds -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-# The aim is kept in the database; later stages time plainly.
-set_signoff_aim -off
-
 # the router's rules checked on the repaired routing
 drt::check_drc -output_file $::env(OUTPUT)_drc.rpt

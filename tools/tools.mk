@@ -9,8 +9,9 @@ EQUIV = eqcheck
 # repair after detailed routing, sourced by the route stage
 ROUTE_REPAIR = tools/route_repair.tcl
 
-# the ECO stage's repair on the routed database
+# the ECO stage's repair on the routed database, in two passes
 ECO_REPAIR = tools/eco_repair.tcl
+ECO_AIM_REPAIR = tools/eco_aim_repair.tcl
 
 # GDS from the routed database, sourced by the GDS stage
 GDS_WRITER = tools/write_gds.tcl

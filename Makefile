@@ -87,7 +87,7 @@ build/%/6_route.stamp: build/%/5_grt.stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(route_SCRIPTS) $(ROUTE_REPAIR) $(call level_files,$*)
 
 build/%/7_eco.stamp: build/%/6_route.stamp FORCE
-	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(eco_SCRIPTS) $(ECO_REPAIR) $(call level_files,$*)
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(eco_SCRIPTS) $(ECO_REPAIR) $(ECO_AIM_REPAIR) $(call level_files,$*)
 
 build/%/8_recover.stamp: build/%/$$($$($$*_ROUTED)_FILE).stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $(OPENROAD) $(RECOVER_SETUP_MARGIN) $(RECOVER_HOLD_MARGIN)" \
@@ -128,9 +128,14 @@ build/%/6_route.odb: build/%/6_route.stamp | build/%/5_grt.odb
 	  ROUTE_REPAIR=$(ROUTE_REPAIR) \
 	  $(PNR) flow/common/route.tcl 2>&1 | tee build/$*/6_route.log
 
+# The ECO stage repairs in two sessions, the second on the first's database,
+# and only the second makes the level's own changes.
 build/%/7_eco.odb: build/%/7_eco.stamp | build/%/6_route.odb
-	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=build/$*/6_route.odb OUTPUT=build/$*/7_eco \
-	  ECO_REPAIR=$(ECO_REPAIR) \
+	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=build/$*/6_route.odb OUTPUT=build/$*/7_eco_first \
+	  ECO_REPAIR=$(ECO_REPAIR) ECO_LAST=0 \
+	  $(PNR) flow/common/eco.tcl 2>&1 | tee build/$*/7_eco_first.log
+	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=build/$*/7_eco_first.odb OUTPUT=build/$*/7_eco \
+	  ECO_REPAIR=$(ECO_AIM_REPAIR) ECO_LAST=1 \
 	  $(PNR) flow/common/eco.tcl 2>&1 | tee build/$*/7_eco.log
 
 # Leakage recovery on the routed database: OpenROAD extracts the wires as

@@ -11,8 +11,8 @@ report_worst_slack -min
 
 # the last violations, repaired and rerouted in rounds on the routed database
 source $::env(ECO_REPAIR)
-# the level's own changes on the routed database
-if {[file exists flow/$level/eco.tcl]} {
+# the level's own changes on the routed database, after the last repair
+if {$::env(ECO_LAST) && [file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
 check_placement

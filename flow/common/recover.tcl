@@ -38,6 +38,8 @@ report_figures before
 set setup_floor [sta::worst_slack -max]
 set hold_floor [sta::worst_slack -min]
 set tns_before [sta::total_negative_slack -max]
+set slew_before [sta::max_slew_violation_count]
+set capacitance_before [sta::max_capacitance_violation_count]
 set setup_keep [expr {max($setup_margin, $setup_floor)}]
 set hold_keep [expr {max($hold_margin, $hold_floor)}]
 
@@ -321,6 +323,66 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 puts "recover: $taken_back swaps taken back, [dict size $swaps] kept"
 
+# slew limits
+# A cell at a higher threshold drives slower edges, and a slow edge at its
+# input slows the edge at its output. Where a pin is over its slew limit,
+# the swaps of its own cell, of its net's driver and of the drivers of that
+# driver's inputs are taken back, until no pin is over.
+proc slew_violators {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -violators -no_line_splits}
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+proc driver_instances {pin} {
+  set drivers {}
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [$driver instance]
+    }
+  }
+  return $drivers
+}
+set slew_taken_back 0
+for {set round 1} {$round <= 5} {incr round} {
+  set violators [slew_violators]
+  if {![llength $violators]} {
+    break
+  }
+  set count 0
+  foreach name $violators {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set suspects [list [$pin instance]]
+    foreach driver [driver_instances $pin] {
+      lappend suspects $driver
+      foreach input [get_pins -quiet -of_objects $driver -filter "direction == input"] {
+        lappend suspects {*}[driver_instances $input]
+      }
+    }
+    foreach cell $suspects {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && [dict exists $swaps $inst]} {
+        $inst swapMaster [dict get $swaps $inst]
+        dict unset swaps $inst
+        incr count
+      }
+    }
+  }
+  puts "recover: slew round $round, [llength $violators] pins over their limit, $count swaps taken back"
+  incr slew_taken_back $count
+  if {!$count} {
+    break
+  }
+}
+puts "recover: $slew_taken_back swaps taken back for slew, [dict size $swaps] kept"
+
 set report [open $::env(OUTPUT)_swaps.txt w]
 dict for {inst original} $swaps {
   puts $report "[$inst getName] [$original getName] [[$inst getMaster] getName]"
@@ -334,6 +396,12 @@ foreach corner $corners {
 }
 report_checks -path_delay max
 
+set slew_after [sta::max_slew_violation_count]
+set capacitance_after [sta::max_capacitance_violation_count]
+if {$slew_after > $slew_before || $capacitance_after > $capacitance_before} {
+  error "recover: limits broken ($slew_after pins over their slew limit against $slew_before,\
+    $capacitance_after over their capacitance limit against $capacitance_before)"
+}
 set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
 set tns_after [sta::total_negative_slack -max]

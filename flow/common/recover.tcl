@@ -31,6 +31,13 @@ proc is_register {inst} {
   [$inst getMaster] isSequential
 }
 
+# A level may hold slew below the libraries' limit during recovery: the
+# layout tool's timer reads some slews a few tenths of a picosecond lower
+# than sign-off's OpenSTA on the same SPEF.
+if {[info exists recover_max_transition]} {
+  set_max_transition $recover_max_transition [current_design]
+}
+
 # The design's worst setup and hold slack must not fall. A pin above its
 # margin may lose slack down to the margin, but never below the design's
 # worst.

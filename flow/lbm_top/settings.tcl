@@ -58,5 +58,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 5.0
 
+# recovery holds slew to 300 ps, as the ECO stage's second pass does
+set recover_max_transition 300
+
 # global route
 set route_adjustment 0.25

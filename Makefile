@@ -189,10 +189,13 @@ $(foreach level,$(LEVELS),$(eval gds-$(level): build/$(level)/final.gds))
 # the DEF as sign-off does, because the router's own timer reads some
 # conditional arcs of the full adders differently once case analysis is set.
 check_stage = $(or $(CHECK_STAGE),$($(1)_LAST))
+# The recovery stage swaps masters of the same size and changes no wire, so
+# the router's report of the stage before it stands for it.
+route_check_stage = $(if $(filter recover,$(call check_stage,$(1))),$($(1)_ROUTED),$(call check_stage,$(1)))
 check-flow-%: build/%/$$($$(call check_stage,$$*)_FILE).odb
 	$(call layout_env,$*) $(call timing_env,$(call check_stage,$*)) SDC_MODE=func CORNERS="SS FF" \
 	  INPUT_DEF=build/$*/$($(call check_stage,$*)_FILE).def SPEF=build/$*/$($(call check_stage,$*)_FILE).spef \
-	  ROUTE_DRC=build/$*/$($(call check_stage,$*)_FILE)_drc.rpt \
+	  ROUTE_DRC=build/$*/$($(call route_check_stage,$*)_FILE)_drc.rpt \
 	  $(OPENROAD) flow/common/check.tcl 2>&1 | tee build/$*/check_flow.log
 	$(PYTHON) scripts/check_flow.py build/$*/check_flow.log --level $* $(if $(filter $(ROUTED_STAGES),$(call check_stage,$*)),--routed)
 

@@ -166,11 +166,40 @@ margin, while the stage's own timer read no change; hold did not move at any
 corner or mode. The tile's whole sign-off run on the recovered database
 passed (+11.2 ps setup, +5.6 ps hold).
 
-Neither level's final layout has been recovered yet, because the recovery
-stage is not yet part of the flow. Both already meet the mix (``make
-vt-report``). The tile routed at 0ecb367 has 58,567 counted cells, 16.1%
-SLVT and 42.7% RVT, with 98.9 uW of leakage at TT. The top after its ECO
-stage at 583d537 has 75,120 counted cells, 17.1% SLVT, 10.5% LVT and 72.4%
-RVT, with 151.2 uW at TT, of which 130.8 uW is in the SLVT cells. Its 42 macros add 4.9 mW, all from the SRAMs' typical view, so that
-figure is an estimate. The tiles' views carry no leakage, and the tiles'
-leakage is the tile level's, four times over.
+Top in the flow
+---------------
+
+The top's recovery stage runs on the ECO stage's database and holds slew to
+300 ps (``recover_max_transition``), as the ECO stage's second pass does. On
+the layout of top_signoff_3 it swapped 13,100 of 19,404 candidates, then took
+back 18 swaps around 25 pins over 300 ps, and kept 13,082 (``make
+recovery-report-lbm_top``).
+
+=============================== ============== ==============
+Figure                          Before         After
+=============================== ============== ==============
+Counted cells                   75,864         75,864
+RVT                             71.8%          86.4%
+LVT                             10.3%          6.4%
+SLVT                            17.9%          7.2%
+Leakage at TT, RVT cells        7.10 uW        8.42 uW
+Leakage at TT, LVT cells        13.06 uW       8.04 uW
+Leakage at TT, SLVT cells       145.88 uW      65.06 uW
+Leakage at TT, total            166.03 uW      81.53 uW
+Setup WNS, func, SS             +4.42 ps       +4.44 ps
+Setup into the tiles, func, SS  +23.24 ps      +6.76 ps
+Setup out of the tiles, func,   +59.50 ps      +13.94 ps
+SS
+Hold, func, FF                  +3.94 ps       +3.94 ps
+Hold, shift, FF                 +3.94 ps       +3.94 ps
+Setup WNS, stage timer, SS      +4.60 ps       +4.61 ps
+=============================== ============== ==============
+
+Recovery halved the top's own leakage at TT. Its 42 macros add 4.9 mW, all
+from the SRAMs' typical view, so that figure is an estimate; the tiles'
+views carry no leakage, and the tiles' leakage is the tile level's, four
+times over. The worst setup and hold slack did not fall at any corner or
+mode. The worst path into the tiles fell from +23.2 ps to +6.8 ps in
+OpenSTA, below the stage's 10 ps setup margin, which the stage's own timer,
+in the ``flow`` mode, did not read it to cross; it stays above the top's
+worst slack.

@@ -213,11 +213,14 @@ early-%: build/%/final.def
 # the end if any did. ECOs add their names to ECOS, each with a gds-<name>
 # target and signoff/<name>.toml.
 ECOS ?=
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 POWER_CHECKS ?= $(if $(wildcard flow/power.mk),$(foreach level,$(LEVELS),vt-report-$(level)) flat-timing)
-SIGNOFF_STEPS = $(foreach design,$(LEVELS) $(ECOS),gds-$(design) signoff-$(design)) $(CHECK_TARGETS) $(POWER_CHECKS)
+SIGNOFF_STEPS = $(foreach design,$(LEVELS) $(ECOS),gds-$(design) signoff-$(design)) $(CHECK_TARGETS) \
+  clock-tree utilization $(POWER_CHECKS)
+SIGNOFF_FLAGS ?=
 
 signoff-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 .PHONY: signoff
 signoff:

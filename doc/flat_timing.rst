@@ -37,7 +37,14 @@ tree. The router's own timer is not used, because it reads the conditional
 arcs of the full adder otherwise once the SDC sets case analysis, which both
 modes do.
 
-Each session is run twice, flat and with the tiles as macros. It reports the
+Each session is run twice, flat and with the tiles as macros. The sessions
+with the tiles as macros run first. The port budgets count from the register
+nearest the mean clock arrival over the top's own registers, which is the one
+that those sessions and sign-off take, since the tiles' registers are inside
+macros there. Flat, the same mean would take in the tiles' registers as well
+and move the port budgets by the tiles' insertion delay, so each flat session
+reads a copy of the SDC whose port delays name that register of the session
+of the same mode and corner as their reference pin. It reports the
 worst setup slack, the total negative slack and the worst hold slack, and for
 the paths that cross a tile's boundary the worst setup and hold slack into the
 tiles and out of them. Flat, those are the paths through a tile's input or
@@ -52,6 +59,8 @@ Rules
 The check fails when:
 
 - a session does not finish, or reports no figure;
+- a flat session gets no port reference from its macro session, or the SDC
+  has a port reference that it did not get;
 - a net that has a load has no parasitics, which points at a wrong instance
   path or a stale SPEF (a driver with no load has no wire and is allowed);
 - a flat setup or hold slack is negative.

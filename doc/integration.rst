@@ -88,10 +88,12 @@ bumps is not part of this share.
 
 The block draws its highest current during a run, when all 38 SRAMs are
 accessed in every cycle (114 mW for the SRAMs alone). The sign-off power
-check of the top's second whole run puts the block at 0.58 W in the
-testbench's sustained workload, with each tile at 58.5 mW; the SRAMs'
-share is an estimate, since their model is typical only. The top's static
-drop in that run was 2.12% on VDD and 2.70% on VSS, over its 2% share.
+check of the top's third whole run (top_signoff_3, on the recovered
+layouts) puts the block at 0.58 W (578 mW) in the testbench's sustained
+workload, with each tile at 57.7 mW; the SRAMs' share is an estimate, since
+their model is typical only. The top's static drop in that run was 2.05% on
+VDD and 2.46% on VSS, over its 2% share (open; the tile's own drop is
+0.54%).
 
 Clocks
 ------
@@ -107,9 +109,9 @@ The clock uncertainty is 20 ps for setup and 8 ps for hold on both clocks in
 every mode. The block has no clock divider, PLL or generated clock. Each tile
 gates its own clock at the root of its tree, inside its macro.
 
-The top's ``clk`` tree reaches its flip-flops at 409 to 471 ps at SS (mean
-425 ps) and its ``pclk`` tree at 133 to 140 ps, on the ECO stage's layout at
-commit 583d537 (``make clock-tree-lbm_top``). The tile's insertion delay,
+The top's ``clk`` tree reaches its flip-flops at 410 to 473 ps at SS (mean
+427 ps) and its ``pclk`` tree at 133 to 141 ps, on the recovered layout of
+top_signoff_3 (``make clock-tree-lbm_top``). The tile's insertion delay,
 from its ``clk`` pin to its registers for a rising edge, is read from its
 Liberty views (``max_clock_tree_path`` and ``min_clock_tree_path``, written
 by ``make handoff-lbm_tile`` from an empty build at commit 91ecaf6). It

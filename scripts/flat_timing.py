@@ -13,21 +13,25 @@ BOUNDARY = ("into_blocks_setup_slack", "into_blocks_hold_slack",
             "out_of_blocks_setup_slack", "out_of_blocks_hold_slack")
 
 
-def run_session(args, view, mode, corner):
+def run_session(args, view, mode, corner, reference=""):
     log = args.out / f"{view}_{mode}_{corner}.log"
     env = dict(os.environ, LEVEL=args.level, CORNER=corner, BLOCKS=" ".join(args.blocks),
-               VIEW=view, FLAT_DIR=str(args.flat_dir), SIGNOFF_MODE=mode)
+               VIEW=view, FLAT_DIR=str(args.flat_dir), SIGNOFF_MODE=mode, PORT_REFERENCE=reference)
     command = shlex.split(args.sta) + ["-no_init", "-no_splash", "-exit", "-threads", "1",
                                        "flow/common/flat_timing.tcl"]
     with open(log, "w") as stream:
         result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env)
     figures = {}
+    references = []
     for line in log.read_text().splitlines():
         match = re.match(r"figure: (\w+) (\S+)$", line)
         if match:
             value = match.group(2)
             figures[match.group(1)] = None if value == "none" else float(value)
-    return result.returncode, figures, log
+        match = re.match(r"reference: (\S+) (\S+)$", line)
+        if match:
+            references += [match.group(1), match.group(2)]
+    return result.returncode, figures, log, references
 
 
 def show(value):
@@ -65,12 +69,29 @@ def main():
         print(f"flat timing: fail, cannot run without {', '.join(missing)}")
         return 1
 
-    sessions = [(view, mode, corner) for mode in args.modes for corner in args.corners for view in views]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = dict(zip(sessions, pool.map(lambda session: run_session(args, *session), sessions)))
-
+    # With both views, the macro sessions run first: the register that each
+    # of them takes as the ports' reference (nearest the mean clock arrival
+    # over the level's own registers, as sign-off counts it, with the blocks
+    # as macros) is handed to the flat session of the same mode and corner,
+    # whose own mean would take in the blocks' registers too.
+    results = {}
     failures = []
-    for session, (code, figures, log) in results.items():
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        first = [(view, mode, corner) for mode in args.modes for corner in args.corners for view in views
+                 if view == "macro" or len(views) == 1]
+        results.update(zip(first, pool.map(lambda session: run_session(args, *session), first)))
+        second = [(view, mode, corner) for mode in args.modes for corner in args.corners for view in views
+                  if (view, mode, corner) not in results]
+        handed = []
+        for session in second:
+            reference = results[("macro",) + session[1:]][3]
+            if not reference:
+                failures.append(f"{' '.join(session)}: the macro session gave no port reference")
+            handed.append(" ".join(reference))
+        results.update(zip(second, pool.map(lambda item: run_session(args, *item[0], item[1]),
+                                            zip(second, handed))))
+
+    for session, (code, figures, log, references) in results.items():
         wanted = OVERALL + (BOUNDARY if args.blocks else ())
         absent = [name for name in wanted if name not in figures]
         if code or absent:

@@ -44,7 +44,52 @@ if {[llength $blocks] && ![llength $instances]} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
+# Port budgets count from the register nearest the mean clock arrival. With
+# the blocks flat, the mean would take in their registers too, so the flat
+# session reads a copy of the SDC with the reference that the macro session
+# of the same mode and corner chose from the level's own registers.
+set reference $::env(PORT_REFERENCE)
+if {$view eq "flat" && [llength $blocks]} {
+  if {$reference eq "" || [llength $reference] % 2} {
+    puts "flat: fail, no port reference from the macro session: '$reference'"
+    exit 1
+  }
+  set stream [open constraints/$level.sdc]
+  set text [read $stream]
+  close $stream
+  foreach {clock pin} $reference {
+    set call "\[at_mean_arrival $clock\]"
+    if {[string first $call $text] < 0} {
+      puts "flat: fail, constraints/$level.sdc has no $call"
+      exit 1
+    }
+    set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+    puts "flat: ports of $clock count from $pin"
+  }
+  if {[string first at_mean_arrival $text] >= 0} {
+    puts "flat: fail, the SDC has a port reference that the macro session did not give"
+    exit 1
+  }
+  set copy $flat_dir/${level}_$::env(SIGNOFF_MODE)_${corner}_ports.sdc
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+  read_sdc $copy
+} else {
+  read_sdc constraints/$level.sdc
+  if {[array exists ::clock_arrival::chosen]} {
+    set seen {}
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      set clock [lindex [split $key ,] 0]
+      if {$clock in $seen} {
+        puts "flat: fail, two port references for $clock"
+        exit 1
+      }
+      lappend seen $clock
+      puts "reference: $clock [string range $key [string length $clock,] end]"
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 
 # A driver without parasitics is allowed only on a net with no load, which

@@ -89,36 +89,43 @@ session leaves ``<view>_<mode>_<corner>.log`` with its worst paths.
 Status
 ------
 
-The top after its ECO stage on the routed database (commit 583d537), with
-the tile routed at 0ecb367, gives the figures below in ps (``make
-flat-timing-lbm_top``). Into-block and out-of-block columns are the slack of
-paths that end at or start from a tile pin, timed flat through the tile's own
-registers.
+The recovered top, as ``make`` builds it at commit 2e9f139 (the layout of
+run ``top_signoff_3``), with the recovered tile, gives the figures below in
+ps (``make flat-timing-lbm_top``). Into-block and out-of-block columns are
+the slack of paths that end at or start from a tile pin, timed flat through
+the tile's own registers.
 
 ====== ====== ===== ======== ======== ====== ========== ========== =========== ===========
 Mode   Corner View  WNS      TNS      Hold   Into,      Into,      Out of,     Out of,
                                              setup      hold       setup       hold
 ====== ====== ===== ======== ======== ====== ========== ========== =========== ===========
-func   SS     flat  -17.69   -307.13  +20.17 +0.02      +54.55     +60.22      +44.42
-func   SS     macro -17.69   -178.10  +31.14 -1.38      +40.70     +60.33      +43.65
-func   FF     flat  +114.63  0        +4.30  +288.09    +26.87     +300.35     +17.05
-func   FF     macro +125.80  0        +4.30  +286.10    +22.37     +301.27     +16.75
-shift  SS     flat  +261.98  0        +31.76 +4,330.14  +313.86    none        none
-shift  SS     macro +261.98  0        +31.14 +1,941.61  +40.70     +2,017.38   +43.65
-shift  FF     flat  +484.40  0        +4.30  +4,609.17  +168.94    none        none
-shift  FF     macro +484.40  0        +4.30  +2,446.99  +22.37     +2,466.42   +16.75
+func   SS     flat  +4.44    0        +20.17 +6.67      +39.12     +13.82      +43.80
+func   SS     macro +4.44    0        +30.98 +6.76      +40.88     +13.94      +43.03
+func   FF     flat  +141.85  0        +3.94  +271.71    +21.44     +285.24     +16.82
+func   FF     macro +141.85  0        +3.94  +269.07    +22.86     +286.17     +16.52
+shift  SS     flat  +261.97  0        +30.98 +4,330.69  +317.08    none        none
+shift  SS     macro +261.97  0        +30.98 +1,944.68  +40.88     +2,016.02   +43.03
+shift  FF     flat  +484.22  0        +3.94  +4,600.43  +169.84    none        none
+shift  FF     macro +484.22  0        +3.94  +2,448.89  +22.86     +2,465.48   +16.52
 ====== ====== ===== ======== ======== ====== ========== ========== =========== ===========
 
-The worst setup path lies in the top's own logic (from the 19th pair's select
-register to an R1 register), so flat and view-based timing agree on it, and
-both agree with the sign-off run (``top_signoff_2``, -17.69 ps). The check
-fails on that slack. Flat hold at SS (+20.17 ps) also counts the tiles'
-internal paths, which the views leave out. At the tile's inputs the views
-read setup 1.4 ps worse and hold 13.9 ps worse than flat timing, and at its
-outputs within 0.8 ps, so they are close to flat timing and on the safe side
-at the tile's pins. In the shift mode flat timing finds no path
-out of a tile, because OpenSTA passes only the falling edge through the
-tile's clock gate with ``scan_en`` held at 1.
+The check passes. The worst setup path lies in the top's own logic, so flat
+and view-based timing agree on it (+4.44 ps), as does the sign-off run
+(``top_signoff_3``). Flat hold at SS (+20.17 ps) also counts the tiles'
+internal paths, which the views leave out. At the tile's pins the views
+agree with flat timing within 1.8 ps for hold and 0.1 ps for setup at SS;
+at FF the views read hold into the tiles 1.4 ps better than flat timing,
+which the top's +21.4 ps there covers. In the shift mode flat timing finds
+no path out of a tile, because OpenSTA passes only the falling edge
+through the tile's clock gate with ``scan_en`` held at 1.
+
+Before the flat sessions took their port reference from the macro
+sessions, the same layout missed by 5.0 ps in the flat session, on the
+stream input paths (``s_axis_tvalid`` to ``u_stream_load.position[3]``):
+its port budgets counted from the mean clock arrival over the tiles'
+registers too, 475.6 ps, where sign-off counts the top's own registers. A
+flat session given no reference fails (``flat: fail, no port reference from
+the macro session``).
 
 The routed tile alone (``make flat-timing-lbm_tile``) gives the figures below
 in ps, in 75 seconds at four threads. They agree with the sign-off run of the

@@ -114,8 +114,8 @@ The top's ``clk`` tree reaches its flip-flops at 410 to 473 ps at SS (mean
 top_signoff_3 (``make clock-tree-lbm_top``). The tile's insertion delay,
 from its ``clk`` pin to its registers for a rising edge, is read from its
 Liberty views (``max_clock_tree_path`` and ``min_clock_tree_path``, written
-by ``make handoff-lbm_tile`` from an empty build at commit 91ecaf6). It
-counts no driver of the pin.
+by ``make handoff`` from an empty build at commit 659e842, the same
+figures as at commit 91ecaf6). It counts no driver of the pin.
 
 ====== =========================== ===========================
 Corner 20 ps slew at ``clk``       80 ps slew at ``clk``
@@ -282,17 +282,19 @@ The views are checked by the sign-off command as follows.
 ================ ======================== ======================================
 View             Check                    Result
 ================ ======================== ======================================
-tile LEF, .lib   ``rebuilt``, by ``make   4 of 4 items passed, at commit 91ecaf6
-                 handoff-check``          from an empty build
+tile LEF, .lib   ``rebuilt``, by ``make   4 of 4 items passed, at commit 659e842
+                 handoff-check``          from an empty build (and at 91ecaf6)
 tile LEF         ``lef``                  does not apply, because it is a check
                                           of the cell and analog kinds, and on
                                           ASAP7 it stops with "asap7 has no
                                           deck for drawn layouts"
-tile LEF, .lib   ``macros`` of the top's  11 of 11 items passed on the top's
-                 configuration            latest placement, whose tile LEF has
+tile LEF, .lib   ``macros`` of the top's  11 of 11 items passed in the top's
+                 configuration            sign-off run of the same build
+                                          (top_signoff_3), whose tile LEF has
                                           the same sha256 (1c60481a)
-GDS              ``drc`` and ``lvs`` of   not run on the hand-off
-                 each level's sign-off
+GDS              ``drc`` and ``lvs`` of   pass at both levels on the build's
+                 each level's sign-off    GDS files, of which the hand-off
+                                          holds copies; not run on the copies
 top SDC          ``sdc``, ``constrained`` judged on the source SDC in the
                  and ``exceptions``       top's sign-off, not on the written
                                           one
@@ -300,5 +302,6 @@ top SDC          ``sdc``, ``constrained`` judged on the source SDC in the
 
 ``make handoff-check`` writes the tile's LEF and its three Liberty views
 again from its routed database into ``build/handoff_check`` and runs the
-``rebuilt`` check on them against the handed-off files. The top's views have
-not been built, because the top ends at placement.
+``rebuilt`` check on them against the handed-off files. At commit 659e842,
+from an empty build, ``make handoff`` built all eleven views, five of the
+tile and six of the top, and the manifest lists their sha256.

@@ -43,4 +43,7 @@ top_signoff_1         0ecb367   route       -16.0     -139.9     not     0      
 top-first-route       583d537   route       -67.6     -6,761     +6.1    0         0         not read
 top_signoff_2         583d537   eco         -17.7     -176.7     +4.3    0         0         not read
 tile_signoff_3        00585f4   recover     +11.2     0          +5.6    0         0         8,884
+top_signoff_3         2e9f139   recover     +4.4      0          +3.9    0         0         11,358
+top_clock_plan        2e9f139   eco         -10.7     -23.8      +5.6    not read  not read  not read
+top_channels          2e9f139   cts         +13.9     0          +6.6    congested not run   not read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

@@ -130,3 +130,22 @@ their layers with the top's signals: the denser straps of the second run
 cost 57 ps at detailed routing, and any grid change at the floorplan moves
 the placement and routing far (above). The IR item stays open with this
 run's figure.
+
+The whole run
+-------------
+
+The whole run of this layout was made by ``make signoff`` from an empty
+build folder at commit 2e9f139, whose layout inputs are those of fc5af70
+(runs/clean_build_signoff.rst). It ends in SIGNOFF OPEN: 28 checks pass,
+and only ``ir`` fails, as listed in ``signoff/pending``.
+
+===================== ============== ==============
+Item                  top_signoff_2  top_signoff_3
+===================== ============== ==============
+setup/func/SS         -17.69 ps      +4.44 ps
+hold/func/FF          +4.30 ps       +3.94 ps
+slew, worst pin       328.9 ps       295.6 ps (limit 320)
+IR drop, VDD / VSS    2.12% / 2.70%  2.05% / 2.46%
+power, workload, TT   582.0 mW       578.3 mW
+DRC, LVS, routing     pass           pass
+===================== ============== ==============

@@ -94,6 +94,17 @@ What is open
 
 The top is not signed off: static IR drop (2.05% and 2.46% against 2%),
 and the project's clock plan fails three of its items. Both stand in
-``signoff/pending`` with their attempts. ``signoff run --release`` was not
-run on the top, which has an open item and so cannot pass the release
-bars.
+``signoff/pending`` with their attempts.
+
+Release bars
+------------
+
+``signoff run --release`` on the same build, each level in a run of its
+own::
+
+    SIGNOFF PASS lbm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lbm_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check compared each level's figures with
+``runs/signoff.csv`` (15 of 15 at the tile, 20 of 20 at the top). Under the
+release bars the open IR item fails instead of standing open.

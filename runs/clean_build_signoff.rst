@@ -1,5 +1,5 @@
 Both levels from an empty build: make and make signoff
-=====================================================
+======================================================
 
 The build folder was a new, empty link under ``/var/cache`` on a new
 machine. ``make all gds`` rebuilt both levels from the committed files at

@@ -6,6 +6,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+if {[file exists flow/$level/clock_plan.tcl]} {
+  source flow/$level/clock_plan.tcl
+}
 estimate_parasitics -placement
 read_sdc_against_tree
 

@@ -12,6 +12,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(OUTPUT).spef
 read_spef $::env(OUTPUT).spef
 read_sdc_against_tree
+if {[file exists flow/$level/clock_slew.tcl]} {
+  source flow/$level/clock_slew.tcl
+}
 source $::env(ROUTE_REPAIR)
 
 filler_placement $fill_masters

@@ -1,9 +1,10 @@
 # The grid's M8 and M9 mesh carries no signals, so it is reinforced on the
 # routed database, where it cannot move placement or routing: the straps are
 # widened to the kit's widest M8 and M9, and the bumps are drawn again with
-# pads of half their pitch, in rows centred on the core. Built this wide at
-# the floorplan, the same grid moved the placement, and detailed routing
-# then missed 680 ps by 114 ps (runs/top_signoff_3.rst).
+# pads that cover three straps of either supply, in rows and columns centred
+# on the core. Built this wide at the floorplan, the same grid moved the
+# placement, and detailed routing then missed 680 ps by 114 ps
+# (runs/top_signoff_3.rst).
 set block [ord::get_db_block]
 set tech [$block getTech]
 set half_width [expr {[ord::microns_to_dbu $eco_mesh_width] / 2}]
@@ -36,7 +37,7 @@ foreach name {VDD VSS} {
 }
 puts "eco: $widened mesh straps on M8 and M9 widened to $eco_mesh_width um"
 source flow/lbm_top/bumps.tcl
-place_bumps $eco_bump_length 1
+land_bumps $eco_bump_length
 foreach name {VDD VSS} {
   puts "eco: [llength [[$block findBTerm $name] getBPins]] bump pins on $name"
 }

@@ -10,6 +10,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
+# The VSS strap nearest the north edge lies 8.6 um below the edge rail, and
+# the VDD strap 3.2 um, so the edge rows get a VSS strap 1.3 um below it.
+set core [[ord::get_db_block] getCoreArea]
+set north_offset [expr {[ord::dbu_to_microns [expr {[$core yMax] - [$core yMin]}]] - 1.26}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset $north_offset -nets VSS -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 set mesh_offset [expr {($bump_pitch - $mesh_pitch) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
@@ -37,4 +42,4 @@ pdngen
 
 # bump landings
 source flow/lbm_top/bumps.tcl
-place_bumps $bump_length 0
+land_bumps $bump_length

@@ -32,7 +32,7 @@ set mesh_pitch 8.0
 set mesh_width 1.6
 # the mesh and bumps as the ECO stage reinforces them
 set eco_mesh_width 2.0
-set eco_bump_length 20.0
+set eco_bump_length 24.0
 
 # placement
 set place_density 0.55
@@ -57,6 +57,10 @@ set scan_reset_edges {clk 59 pclk 4}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 5.0
+# SRAM clock pins nearer the mean flop arrival than this are moved up
+set sram_lead_min 15.0
+# routed clock nets are held below the plan's 80 ps with some margin
+set clock_slew_limit 75.0
 
 # recovery holds slew to 300 ps, as the ECO stage's second pass does
 set recover_max_transition 300

@@ -253,25 +253,52 @@ A to A1          a controller at the middle of the strip to the   up to 351
                  request registers of the 19 pairs
 ================ ================================================ ===========
 
-Each hop fits in one cycle with repeaters, and none needs an added transport
-stage for its wire. The longest, the request fan-out from a controller at the
-west end of the strip (582 um), is shorter than the least reach in the table
-at 5% OCV (737 um, BUFx4 LVT on M5). With BUFx8 SLVT on M6 and M7 it leaves
-about 280 ps for clock skew and for the selects in front of R1 and W1. The
-wire from W0 to W2 would fit in one cycle without W1, and R1 can stand at the
-tile. The layout places R1 there, beside each ``f_in`` pin, so that the
-long hop is R0 to R1 and the tile's input sees only a short wire. A 200 um
-stage of BUFx8 SLVT on M5 takes 116 ps. The request fan-out hangs a branch on its trunk at
-each of the ten pair channels, one per 51 um, and a BUFx4 at each branch adds
-0.5 fF to a segment of 17 to 40 fF. That load was not timed.
+These lengths fit one cycle on paper. The table gives the reach of a
+straight wire under an ideal clock, and the routed top reaches less (run
+``top_margin``, on the clean build at commit 2e9f139). Its worst hop, from
+tile 2's W0 register to pair 5's W1 register, spends 455 ps in repeaters
+and wire over 481 um of Manhattan distance. That is 59 ps per 100 um of the
+wire actually routed, about the table's rate for BUFx4 on M6, but 95 ps per
+100 um of the hop, for three reasons:
 
-The run leaves out the clock tree. Its skew, and the derate of the launching
-and capturing branches (about 10 ps for each 100 ps of branch that the two
-registers do not share), come on top of the 20 ps uncertainty. The wires take
-the flow's single set of layer values at every corner, without crosstalk or
-detours. M4, which carries the strip's east to west wires together with M6,
-was not timed. Its resistance per um is 5% above that of M5 and its
-capacitance 10% above.
+* repeaters stand only where rows exist (the strip and the channels), so a
+  repeater chain runs 1.2 to 1.8 times the hop's Manhattan length;
+* the routed nets are 1.2 times their pin bounding box, and short register
+  outputs in the pair channels up to four times;
+* the extraction gives 0.24 fF and 25 ohm per um of pin bounding box,
+  against 0.18 fF and 19.8 ohm for the M4 and M5 values of the table,
+  because each hop climbs a via stack to M6 or M7.
+
+The clock adds to the 20 ps uncertainty. Every long path leaves the common
+part of the tree three buffers below the port, so the 5% derate on the rest
+of both branches (about 310 ps each) costs 31 ps. A hop therefore fits one
+cycle with 20 ps of margin up to about 450 um of Manhattan distance, in
+front of a select of about 45 ps. The hops measured in the layout are:
+
+================================ ============= ===========================
+Hop                              Longest (um)  In one cycle
+================================ ============= ===========================
+W0 to W1, W1 beside its pair     646           no
+W0 to W1, W1 in the strip        392           yes, with W0 at the north
+                                               end of its channel
+W1 to W2                         145           yes
+R0 to R1                         488           no, closed by repair only
+load data to W1                  462           no, closed by repair only
+unload gather to ``group_word``  507           no, closed by repair only
+controller to tile ``coef``      340           yes
+controller to the A1 registers   373           yes
+================================ ============= ===========================
+
+The placer puts each W1 register beside its single load, the pair's W2
+register, so that the W0 to W1 hop carries nearly the whole way from the
+tile to the pair in one cycle. Holding the W1 registers in the strip moved
+the placement enough that global routing congested at the port strip and
+the tile channels, and that layout was not kept. A transport stage on the
+read or result hop would take 1,216 to 2,432 scan flip-flops, and the top's
+16 ``clk`` chains have room for 504 under the limit of 1,000, with the scan
+port width fixed by the interface. The read, load, gather and result hops
+are therefore closed by repair on the routed wires, and the result hop sets
+the top's margin (run ``top_clock_plan``).
 
 Pins
 ----
@@ -309,6 +336,7 @@ M1, M2             0.018      rows        cell rails
 M5                 0.12       5.4         the rails, over the rows
 M5 over banks      0.12       4.32        bank supply straps on M4
 M6                 0.288      10.8        M5 and M7
+M6, north edge     0.288      one, VSS    M5 and M7 at the north edge
 M7                 0.544      10.8        M6 and M8
 M7 over tiles      0.544      5.4         tile supply pins on M6
 M8, M9             1.6        8.0         the bumps (floorplan)
@@ -316,11 +344,15 @@ M8, M9             2.0        8.0         the bumps (after the ECO
                                           stage)
 ================== ========== =========== ============================
 
-Each pitch holds one VDD and one VSS strap. The floorplan builds the mesh on
-M8 and M9 with 1.6 um straps and 16 um bump pads; the ECO stage widens the
-straps to 2.0 um, the kit's widest on M8 and M9, and draws the bumps again
-with 20 um pads in rows centred on the core (``flow/lbm_top/eco.tcl``). No
-signal is routed above M7, so this cannot move a cell or a wire. Built at the
+Each pitch holds one VDD and one VSS strap. The M6 strap nearest the north
+edge rail would be VSS's, 8.64 um below it, against VDD's at 3.24 um, so
+that the edge rows' VSS current ran 2.7 times as far down their M5 straps
+(run ``top_ir_diagnosis``). One more VSS M6 strap therefore stands 1.26 um
+below the edge rail. The floorplan builds the mesh on M8 and M9 with 1.6 um
+straps and 16 um bump pads. The ECO stage widens the straps to 2.0 um, the
+kit's widest on M8 and M9, and draws the bumps again with 24 um pads
+(``flow/lbm_top/eco.tcl``). No signal is routed above M7, so this cannot
+move a cell or a wire. Built at the
 floorplan, the same mesh changed the power grid's vias under M7 enough to
 move the placement, and that layout ended detailed routing 114 ps short of
 680 ps, against 68 ps for the layout of 583d537, which the flow reproduces
@@ -330,11 +362,13 @@ default arrays break the kit's via spacing there.
 
 The block is fed from a bump array on M9. As an integration assumption the
 bumps stand 40 um apart in both directions and alternate between VDD and
-VSS like a checkerboard, so that each supply has one bump per 1,600 um2 and
-no cell is more than 40 um from a bump of either supply. Each bump is
-a 20 um long supply pin on every M9 strap of its own supply that it covers,
-two or three straps, and the rows are centred on the core, 23.9 um from its
-north and south edges. The IR check feeds the grid at these pins.
+VSS like a checkerboard, so that each supply has one bump per 3,200 um2 and
+no cell is more than 40 um from a bump of either supply. Each pad is
+centred between a VDD and a VSS strap, so that a 24 um pad covers three
+whole straps of either supply, and each bump is a supply pin on each of
+those three straps. The columns and rows are centred on the core, the rows
+23.9 um from its north and south edges, and the M9 straps reach down to the
+pads of the south row. The IR check feeds the grid at these pins.
 
 The static drop is shared between the levels: at most 1% inside a tile,
 from its M6 pins to its cells, and at most 2% at the top, from the bumps to

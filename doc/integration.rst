@@ -79,21 +79,22 @@ FF     0.77 V   0 C          hold
 
 As an integration assumption the bumps stand 40 um apart in both
 directions and alternate between VDD and VSS like a checkerboard, with the
-rows centred on the core. Each bump is a 20 um pad, drawn as a pin on every
-M9 strap of its own supply that it covers, and the M8 and M9 mesh below has
-2.0 um straps at a pitch of 8 um. The static IR drop is at most
+columns and rows centred on the core (the first column at x = 31.08 um, the
+first row at y = 24.95 um). Each bump is a 24 um pad centred between a VDD
+and a VSS M9 strap, drawn as a pin on each of the three straps of its own
+supply under it, and the M8 and M9 mesh below has 2.0 um straps at a pitch
+of 8 um. The static IR drop is at most
 3% of the supply, of which 2% is spent at the top level and 1% inside each
 tile, counted with every SRAM at 3 mW while accessed. The chip's drop to the
 bumps is not part of this share.
 
 The block draws its highest current during a run, when all 38 SRAMs are
 accessed in every cycle (114 mW for the SRAMs alone). The sign-off power
-check of the top's third whole run (top_signoff_3, on the recovered
-layouts) puts the block at 0.58 W (578 mW) in the testbench's sustained
-workload, with each tile at 57.7 mW; the SRAMs' share is an estimate, since
-their model is typical only. The top's static drop in that run was 2.05% on
-VDD and 2.46% on VSS, over its 2% share (open; the tile's own drop is
-0.54%).
+check of release 1.1 (release_1_1_signoff, on the recovered layouts) puts
+the block at 0.58 W (578 mW) in the testbench's sustained workload, with
+each tile at 57.7 mW. The SRAMs' share is an estimate, since their model is
+typical only. The top's static drop in that run is 1.84% on VDD and 1.74% on
+VSS, within its 2% share, and the tile's own drop is 0.54%.
 
 Clocks
 ------
@@ -109,13 +110,15 @@ The clock uncertainty is 20 ps for setup and 8 ps for hold on both clocks in
 every mode. The block has no clock divider, PLL or generated clock. Each tile
 gates its own clock at the root of its tree, inside its macro.
 
-The top's ``clk`` tree reaches its flip-flops at 410 to 473 ps at SS (mean
-427 ps) and its ``pclk`` tree at 133 to 141 ps, on the recovered layout of
-top_signoff_3 (``make clock-tree-lbm_top``). The tile's insertion delay,
+The top's ``clk`` tree reaches its flip-flops at 440.9 to 484.1 ps at SS
+(mean 460.0 ps) and its ``pclk`` tree at 131.1 to 134.2 ps, on the recovered
+layout of release 1.1 (run release_1_1_signoff, ``make clock-tree-lbm_top``).
+Every SRAM clock pin is 12.4 to 106.2 ps ahead of the mean flip-flop at SS
+and 5.9 to 62.4 ps at FF. The tile's insertion delay,
 from its ``clk`` pin to its registers for a rising edge, is read from its
 Liberty views (``max_clock_tree_path`` and ``min_clock_tree_path``, written
-by ``make handoff`` from an empty build at commit 659e842, the same
-figures as at commit 91ecaf6). It counts no driver of the pin.
+by ``make handoff`` from an empty build at commit 7b0e2d4, the same
+figures as at commits 659e842 and 91ecaf6). It counts no driver of the pin.
 
 ====== =========================== ===========================
 Corner 20 ps slew at ``clk``       80 ps slew at ``clk``
@@ -282,15 +285,15 @@ The views are checked by the sign-off command as follows.
 ================ ======================== ======================================
 View             Check                    Result
 ================ ======================== ======================================
-tile LEF, .lib   ``rebuilt``, by ``make   4 of 4 items passed, at commit 659e842
-                 handoff-check``          from an empty build (and at 91ecaf6)
+tile LEF, .lib   ``rebuilt``, by ``make   4 of 4 items passed, at commit 7b0e2d4
+                 handoff-check``          from an empty build (and at 659e842)
 tile LEF         ``lef``                  does not apply, because it is a check
                                           of the cell and analog kinds, and on
                                           ASAP7 it stops with "asap7 has no
                                           deck for drawn layouts"
 tile LEF, .lib   ``macros`` of the top's  11 of 11 items passed in the top's
                  configuration            sign-off run of the same build
-                                          (top_signoff_3), whose tile LEF has
+                                          (release_1_1_signoff), whose tile LEF has
                                           the same sha256 (1c60481a)
 GDS              ``drc`` and ``lvs`` of   pass at both levels on the build's
                  each level's sign-off    GDS files, of which the hand-off
@@ -302,6 +305,6 @@ top SDC          ``sdc``, ``constrained`` judged on the source SDC in the
 
 ``make handoff-check`` writes the tile's LEF and its three Liberty views
 again from its routed database into ``build/handoff_check`` and runs the
-``rebuilt`` check on them against the handed-off files. At commit 659e842,
+``rebuilt`` check on them against the handed-off files. At commit 7b0e2d4,
 from an empty build, ``make handoff`` built all eleven views, five of the
 tile and six of the top, and the manifest lists their sha256.

@@ -415,7 +415,11 @@ registers                      arrival, whichever is larger, because the port
 The top's tree runs from the clock pin on the west edge to flip-flops up to
 about 750 um away, through about 12 buffer levels, which sets its insertion
 delay. The tree builder takes the tiles' insertion delay from their timing
-views.
+views. It balances an SRAM clock pin with the flip-flops, so the clock tree
+stage feeds the leaf buffer of each SRAM that is less than 15 ps ahead of
+the mean flip-flop arrival from one level higher. The route stage routes
+again, without the tree's wider spacing, every clock net whose extracted
+slew passes 75 ps at a pin.
 Hold is repaired after the tree at SS and FF together, and again on the
 extracted wires after routing. The project's clock tree report measures
 every row of the table on a level's final layout at SS and FF in both modes

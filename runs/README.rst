@@ -46,4 +46,10 @@ tile_signoff_3        00585f4   recover     +11.2     0          +5.6    0      
 top_signoff_3         2e9f139   recover     +4.4      0          +3.9    0         0         11,358
 top_clock_plan        2e9f139   eco         -10.7     -23.8      +5.6    not read  not read  not read
 top_channels          2e9f139   cts         +13.9     0          +6.6    congested not run   not read
+top_clock_plan        d86c946   route       -18.6     not read   not     0         0         not read
+                                                                 read
+top_clock_plan        d86c946   recover     -4.0      -8.0       +10.0   0         not read  not read
+top_clock_plan        346e5c5   route       -22.0     not read   not     0         0         not read
+                                                                 read
+release_1_1_signoff   346e5c5   recover     +5.1      0          +10.0   0         0         11,659
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

@@ -80,3 +80,67 @@ of its own, built ahead of the register tree (the SRAMs taken off before
 clock tree synthesis and hung on an earlier branch after it), changes the
 clock tree stage and every stage after it, and has not been tried. The
 item stays in ``signoff/pending`` with the figures above.
+
+The tree built to the plan
+--------------------------
+
+These attempts build the tree to the plan in the clock tree stage and then
+hold it through the ECO stage, as the plan asks. Each ran in a copy of the
+project with its own build folder. The first two ran on the floorplan of
+commit 2e9f139, the rest on the floorplan with the north edge VSS strap
+(``top_ir_grid``), whose detailed route came out 49 ps better than the old
+one before any clock change. Slack is the sign-off command's reading of the
+recovered layout (``--only slack``), the plan that of ``make clock-tree``.
+
+1. **SRAM pins early by latency.** The SRAM clock pins were given -40 ps of
+   latency, built as skew by the tree builder, with a skew limit of 50 ps.
+   The plan's skew (14 ps), SRAM (33 to 45 ps ahead) and port register
+   items then passed at the clock tree stage, but every flip-flop came 150
+   ps later: insertion 618 to 632 ps against the plan's 500. -20 ps gave
+   the same. Stopped at the clock tree stage.
+2. **A balanced tree, held by every repair.** The tree builder spent no
+   skew on purpose (skew 21 ps), and every later repair left the tree as
+   built. The SRAMs stayed within 7 ps of the mean, so each SRAM got a
+   leaf buffer of its own fed from one level higher (SS 11 to 47 ps ahead,
+   three at FF up to 5.3 ps late). Detailed routing then read -113 ps
+   against -68 ps with the builder's own tree, and the ECO stage, which may
+   change no clock, gained nothing (-114.8 ps). Not continued.
+3. **The builder's tree, the SRAMs moved up, no clock change in the ECO
+   stage.** The clock tree stage keeps the builder's tree and feeds each
+   SRAM's own leaf buffer from one level higher where the SRAM is less than
+   15 ps ahead of the mean flip-flop (``flow/lbm_top/clock_plan.tcl``; one
+   SRAM on this floorplan, ten on the old one). The ECO stage's repair was
+   run without its clock moves and its last changes. These are the layout
+   inputs of commit d86c946 without its clock slew step. The plan passed but
+   for one pin: skew 42.7 ps, SRAMs 12.5 to 106.4 ps ahead at SS and 5.3 to
+   62.4 ps at FF, port registers within 17.7 ps, insertion 490 ps, and
+   94.3 ps of slew at ``clkbuf_1_0_0_clk/A``, the end of the root net, which
+   the router took through the port strip in short M2 and M3 jogs. Setup
+   ended at -4.0 ps on three endpoints (``u_feeder.result[984]`` to
+   ``u_feeder.write_data[568]``, the W0 to W1 hop). Asking the ECO's second
+   pass for 6 ps more, or reading late data 5% slower there, gave the same
+   -4.0 ps, and asking the first pass for 8 ps more gave -5.0 ps.
+4. **Clock nets routed again for slew.** The route stage now routes again,
+   without the tree's wider spacing, every clock net whose extracted slew
+   passes 75 ps at a pin (``flow/lbm_top/clock_slew.tcl``: the root net at
+   94.1 ps and one upper net at 82.1 ps; the root net then read 75.9 ps).
+   With the ECO stage still making no clock change, setup ended at -18.3
+   ps.
+5. **The ECO stage's clock moves restored.** On the fourth attempt's routed
+   database, the ECO stage ran as in the clean build, with the clock moves
+   of its last rounds. Setup came to +5.1 ps and hold to +10.0 ps at
+   sign-off, and the plan kept skew (43.2 ps), the SRAMs (12.4 to 106.2 ps
+   ahead at SS, 5.9 to 62.4 ps at FF) and the port registers (17.7 ps).
+   It fails one pin's slew, 94.8 ps at ``clkbuf_leaf_7_clk/A``, on an upper
+   net that the ECO's rerouting lengthened. This is the flow as committed.
+
+A sixth run built the tree with a skew limit of 60 ps, so that the
+repairs' clock moves stay within it. Its detailed route read +7.2 ps, but
+the plan failed skew (60.2 ps), slew (136.4 ps) and one SRAM at FF, and it
+was not kept.
+
+Of the plan's items, the flow as committed meets skew, the SRAMs' lead and
+the port registers. The slew of the upper tree's nets is set by where the
+router takes them after the tree is built, and the ECO's rerouting can
+undo the route stage's repair. Without the ECO's clock moves, the W0 to W1
+hop misses by 4 to 5 ps, which is the margin that the plan costs.

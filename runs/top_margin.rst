@@ -303,3 +303,18 @@ an estimate. Hold and the FF corner were not timed. The sign-off's own
 extraction was not rerun per stage; the ECO and recovery columns use
 OpenROAD's extraction of the same DEF, which reads within 0.2 ps of
 sign-off at the worst endpoint.
+
+What followed
+-------------
+
+The first recommendation was tried on the floorplan with the north edge
+VSS strap (``top_ir_grid``): the placement moved the 2,304 W1 registers of
+the 18 pairs above the strip onto its centre line below their pair columns,
+held them there, and placed the rest around them. Placement read +48.1 ps,
+but global routing then congested (GRT-0116), with 2,646 nets to cross the
+edge of the port strip and pair columns 0 to 2 where the router counted
+2,913 tracks at its settings, and up to 159% of the capacity that detailed
+routing can fill near the south edge at x = 194 um. It was not kept. The
+coefficient exception and the tree restructure were not tried. The clock
+tree work of ``top_clock_plan`` found the kept tree 4 to 5 ps short at the
+W0 to W1 hop, the worst class here.

@@ -293,7 +293,7 @@ The placer puts each W1 register beside its single load, the pair's W2
 register, so that the W0 to W1 hop carries nearly the whole way from the
 tile to the pair in one cycle. Holding the W1 registers in the strip moved
 the placement enough that global routing congested at the port strip and
-the tile channels, and that layout was not kept. A transport stage on the
+over the tile row, and that layout was not kept. A transport stage on the
 read or result hop would take 1,216 to 2,432 scan flip-flops, and the top's
 16 ``clk`` chains have room for 504 under the limit of 1,000, with the scan
 port width fixed by the interface. The read, load, gather and result hops

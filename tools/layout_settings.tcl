@@ -4,3 +4,19 @@
 if {$keep_port_buffers} {
   set_opt_config -keep_port_buffers 1
 }
+
+# Single nets' routing layers, which the layout tool's routers and repairs
+# keep to (nets behind new buffers take them over); the ways into pins may
+# leave them. Called by the levels' net layer scripts.
+proc route_nets_on {layers nets} {
+  if {[llength $nets]} {
+    set_net_routing -layers $layers $nets
+  }
+}
+
+# drops the routing layers given to single nets
+proc route_nets_free {nets} {
+  if {[llength $nets]} {
+    set_net_routing -reset $nets
+  }
+}

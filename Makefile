@@ -27,6 +27,10 @@ recover_FILE := 8_recover
 # to it, one below loses none
 RECOVER_SETUP_MARGIN := 10.0
 RECOVER_HOLD_MARGIN := 5.0
+# The top keeps 18 ps, so that its sign-off figure shows the margin that the
+# layout has where recovery runs (its own cells are mostly RVT already).
+lbm_top_RECOVER_SETUP_MARGIN := 18.0
+recover_setup_margin = $(or $($(1)_RECOVER_SETUP_MARGIN),$(RECOVER_SETUP_MARGIN))
 
 # design inputs of each level
 lbm_tile_RTL := rtl/lbm_clock_gate.sv $(filter-out rtl/lbm_tile.sv,$(wildcard rtl/lbm_tile_*.sv)) rtl/lbm_tile.sv
@@ -90,7 +94,7 @@ build/%/7_eco.stamp: build/%/6_route.stamp FORCE
 	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR)" $< $(eco_SCRIPTS) $(ECO_REPAIR) $(ECO_AIM_REPAIR) $(call level_files,$*)
 
 build/%/8_recover.stamp: build/%/$$($$($$*_ROUTED)_FILE).stamp FORCE
-	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $(OPENROAD) $(RECOVER_SETUP_MARGIN) $(RECOVER_HOLD_MARGIN)" \
+	@$(PYTHON) scripts/stamp.py $@ --text "$(PNR) $(OPENROAD) $(call recover_setup_margin,$*) $(RECOVER_HOLD_MARGIN)" \
 	  $< $(recover_SCRIPTS) $(call level_files,$*)
 
 build/%/abstract.stamp: build/%/$$($$(ABSTRACT_SOURCE)_FILE).stamp FORCE
@@ -146,7 +150,7 @@ build/%/8_recover.odb: build/%/8_recover.stamp | build/%/$$($$($$*_ROUTED)_FILE)
 	$(call layout_env,$*) CORNERS=SS CLOCK_TREE_BUILT=1 INPUT_DEF=build/$*/$($($*_ROUTED)_FILE).def \
 	  OUTPUT=build/$*/8_recover_wires $(OPENROAD) flow/common/extract.tcl 2>&1 | tee build/$*/8_recover_wires.log
 	$(call layout_env,$*) CORNERS="SS FF" CLOCK_TREE_BUILT=1 PARASITICS=extracted SPEF=build/$*/8_recover_wires.spef \
-	  SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) HOLD_MARGIN=$(RECOVER_HOLD_MARGIN) \
+	  SETUP_MARGIN=$(call recover_setup_margin,$*) HOLD_MARGIN=$(RECOVER_HOLD_MARGIN) \
 	  INPUT_DB=build/$*/$($($*_ROUTED)_FILE).odb OUTPUT=build/$*/8_recover \
 	  $(PNR) flow/common/recover.tcl 2>&1 | tee build/$*/8_recover.log
 	cp build/$*/8_recover_wires.spef build/$*/8_recover.spef

@@ -295,10 +295,69 @@ tile to the pair in one cycle. Holding the W1 registers in the strip moved
 the placement enough that global routing congested at the port strip and
 over the tile row, and that layout was not kept. A transport stage on the
 read or result hop would take 1,216 to 2,432 scan flip-flops, and the top's
-16 ``clk`` chains have room for 504 under the limit of 1,000, with the scan
-port width fixed by the interface. The read, load, gather and result hops
-are therefore closed by repair on the routed wires, and the result hop sets
-the top's margin (run ``top_clock_plan``).
+16 ``clk`` chains have room for 504 under the limit of 1,000. The number of
+chains is the project's choice, not the specification's: such a stage needs
+two to three more chains, and with them a wider ``scan_in`` and
+``scan_out`` in the interface and the hand-off views. The read, load, gather
+and result hops are closed by repair on the routed wires so far, and the
+result hop sets the top's margin (run ``top_clock_plan``).
+
+Clock tree routing
+------------------
+
+The clock plan holds every pin of the top's tree to 80 ps of slew at SS. The
+flow aims at 75 ps on the layout tool's extraction, which read the worst
+pin of the top's tree 1.5 ps under the extraction that the clock tree report
+and sign-off use (run ``top_clock_routing``).
+
+A tree net is budgeted as its driver, a wire of length L to its farthest
+load, and n loads of 2.26 fF (a BUFx12f input). Its slew at the far end is
+about
+
+    s = 6 ps + 1.06 ps/fF x (c L + n x 2.26 fF) + 2.2 x r L x (c L / 2 + n x 2.26 fF)
+
+where the first two terms are the BUFx12f's own transition at SS (the slope
+of its Liberty table) and the last is the wire's Elmore delay to its far
+end. The values of r and c per um are those that the extraction gives the
+routed nets of each rule, via stacks and pin access included:
+
+=============================== ============= ========= ========= ======== ========
+Rule (M6 and M7)                Width and     Tracks    r         c        Reach,
+                                spacing (um)  per wire  (ohm/um)  (fF/um)  1 / 4 loads
+=============================== ============= ========= ========= ======== ========
+default                         0.032, 0.032  1         21.7      0.172    97 / 67
+tree builder's (double spacing) 0.032, 0.064  3         15.9      0.144    123 / 87
+minimum width, wide spacing     0.032, 0.16   5         21.6      0.137    109 / 73
+``clock_wide``                  0.16, 0.072   5         5.9       0.246    133 / 108
+=============================== ============= ========= ========= ======== ========
+
+Reach is the length at which the budget gives 75 ps. The kit's width table
+allows 0.032, 0.16, 0.288 um and wider on M6 and M7, so 0.16 um is the
+first step above the minimum, and either of the last two rules takes five
+tracks (a neighbour's centre no nearer than three pitches). The budget is a
+far-end bound and reads routed nets as slower than they are: the tree's
+longest upper nets, 160 to 190 um of wire with one to four loads, read 70 to
+96 ps. It ranks the rules all the same. Spacing alone lowers c by a fifth,
+and the tree builder's double spacing already takes most of that. Only the
+wide rule lowers r, by nearly four, and it carries a net of few loads about
+a third further than the minimum width.
+
+The flow therefore keeps the tree that the builder balanced, with its own
+rule on the upper half of its levels. The route stage routes a net whose
+slew passes 75 ps again without that rule, as before. At the end of the ECO
+stage, whose repairs may move clock pins and route clock nets again, a net
+over 75 ps takes the wide rule and is routed again on M6 and M7 alone; a
+net that the rule made slower gets its former rule back
+(``flow/lbm_top/clock_rules.tcl``). On M4 and M5, where the rule is not
+set, the router took such a net at the minimum width and its slew rose, so
+the layers are held. Every such net costs five tracks of M6 or M7 along its
+length; on the release layout two nets took it, the root net (120 um) and
+one upper net (175 um). Giving the wide rule in the route stage instead
+changed what the route stage's repair reached (-102 ps against -22 ps), and
+giving every upper net the rule of the table's third or fourth row when the
+tree is built changed the branches' delays after the builder had balanced
+them, so that setup missed by about 100 ps after routing (run
+``top_clock_routing``).
 
 Pins
 ----

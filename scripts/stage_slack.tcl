@@ -32,18 +32,33 @@ if {$tree_built} {
   read_sdc_against_tree
 }
 
+# a pin, or a port where the name has no instance part
 proc pin_of {name} {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $escaped]
   if {![llength $pin]} {
-    error "stage_slack: no pin $name"
+    set pin [get_ports -quiet $escaped]
+  }
+  if {![llength $pin]} {
+    error "stage_slack: no pin or port $name"
   }
   return $pin
+}
+
+# the launching cell of a startpoint, or the port itself
+proc start_of {name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $escaped]
+  if {[llength $pin]} {
+    return [get_cells -of_objects $pin]
+  }
+  return [pin_of $name]
 }
 
 if {[info exists ::env(WORST)]} {
   set out [open $::env(OUT) w]
   foreach path [find_timing_paths -path_delay max -group_path_count $::env(WORST) \
-      -endpoint_path_count 1 -sort_by_slack] {
+      -endpoint_path_count 1 -sort_by_slack -path_group clk] {
     set end [get_full_name [get_property $path endpoint]]
     set start [get_full_name [get_property $path startpoint]]
     puts $out "$end\t$start"
@@ -58,7 +73,7 @@ while {[gets $in line] >= 0} {
   if {$line eq ""} continue
   lassign [split $line \t] end start
   set end_pin [pin_of $end]
-  set start_inst [get_cells -of_objects [pin_of $start]]
+  set start_inst [start_of $start]
   set paths [find_timing_paths -from $start_inst -to $end_pin -path_delay max -group_path_count 1]
   if {![llength $paths]} {
     error "stage_slack: no path from $start to $end"

@@ -61,14 +61,19 @@ set hold_margin 5.0
 set sram_lead_min 15.0
 # routed clock nets are held below the plan's 80 ps with some margin
 set clock_slew_limit 75.0
-# the wide rule of clock nets over the slew limit, and their layers
-# (flow/lbm_top/clock_rules.tcl; the floorplan document, section Clock
-# tree routing)
-set clock_rule_layers M6:M7
+# the driver and wide rule of clock nets over the slew limit, and their
+# layers (flow/lbm_top/clock_rules.tcl; the floorplan document, section
+# Clock tree routing)
+set clock_slew_driver BUFx24_ASAP7_75t_L
+set clock_rule_layers M6
 set clock_wide_width 0.16
 set clock_wide_spacing 0.072
 set clock_upper_layers M6-M7
 set clock_leaf_layers M4-M7
+# seeds of the router tried on a wide clock net left with a marker, and
+# how far over the slew limit its route may stay (flow/lbm_top/clock_rules.tcl)
+set clock_route_seeds 16
+set clock_slew_slack 2.0
 
 # recovery holds slew to 300 ps, as the ECO stage's second pass does
 set recover_max_transition 300

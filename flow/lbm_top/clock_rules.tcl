@@ -24,6 +24,14 @@ proc clock_wide_rule {} {
   return $rule
 }
 
+# removes a net's routed wire, where it has one
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 # Is the net a leaf of the tree: does it reach a register's or a macro's
 # clock pin rather than only the tree's own buffers?
 proc clock_leaf {net} {
@@ -94,7 +102,7 @@ proc upsize_clock_drivers {nets} {
     }
   }
   foreach net [lsort -unique $touched] {
-    odb::dbWire_destroy [$net getWire]
+    destroy_wire $net
   }
   return [llength $drivers]
 }
@@ -155,7 +163,7 @@ proc clean_clock_routes {nets limit drc_report} {
 
 proc reroute_net {net seed drc_report} {
   global_route -start_incremental
-  odb::dbWire_destroy [$net getWire]
+  destroy_wire $net
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 0 -or_seed $seed
   drt::check_drc -output_file $drc_report
@@ -213,7 +221,7 @@ proc repair_clock_slew {limit rounds spef drc_report} {
     set leaves {}
     foreach net $slow {
       $net setNonDefaultRule $wide
-      odb::dbWire_destroy [$net getWire]
+      destroy_wire $net
       if {[clock_leaf $net]} {
         lappend leaves $net
       } else {
@@ -222,7 +230,7 @@ proc repair_clock_slew {limit rounds spef drc_report} {
     }
     foreach net $back {
       $net setNonDefaultRule [lindex [dict get $tried [$net getName]] 1]
-      odb::dbWire_destroy [$net getWire]
+      destroy_wire $net
     }
     if {[llength [info commands route_nets_on]]} {
       route_nets_on $::clock_upper_layers $upper

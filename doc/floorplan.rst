@@ -346,18 +346,22 @@ The flow therefore keeps the tree that the builder balanced, with its own
 rule on the upper half of its levels. The route stage routes a net whose
 slew passes 75 ps again without that rule, as before. At the end of the ECO
 stage, whose repairs may move clock pins and route clock nets again, a net
-over 75 ps takes the wide rule and is routed again on M6 and M7 alone; a
-net that the rule made slower gets its former rule back
-(``flow/lbm_top/clock_rules.tcl``). On M4 and M5, where the rule is not
-set, the router took such a net at the minimum width and its slew rose, so
-the layers are held. Every such net costs five tracks of M6 or M7 along its
-length; on the release layout two nets took it, the root net (120 um) and
-one upper net (175 um). Giving the wide rule in the route stage instead
-changed what the route stage's repair reached (-102 ps against -22 ps), and
-giving every upper net the rule of the table's third or fourth row when the
-tree is built changed the branches' delays after the builder had balanced
-them, so that setup missed by about 100 ps after routing (run
-``top_clock_routing``).
+still over 75 ps gets the strongest clock buffer (BUFx24) as its driver,
+which lowers the driver's term, and the wide rule on M6, which lowers the
+wire's, and is routed again on M6 and M7 alone; a net that the rule made
+slower gets its former rule back (``flow/lbm_top/clock_rules.tcl``). On M4
+and M5, where the rule is not set, the router took such a net at the
+minimum width and its slew rose, so the layers are held. M7 keeps the
+minimum width: with the rule on M7 as well, the router joined two parallel
+M7 runs of the net by a short M6 jog and left a 0.032 um gap inside it,
+which sign-off's routing check failed and which the kit's M7, which takes
+rectangles only, allows no patch for. Each such net costs five tracks of M6
+along its M6 runs; on the release layout two nets took it, the root net
+(120 um) and one upper net (175 um). Giving the rule in the route stage
+instead changed what the route stage's repair reached (-102 ps against -22
+ps), and giving every upper net a rule of the table when the tree is built
+changed the branches' delays after the builder had balanced them, so that
+setup missed by about 100 ps after routing (run ``top_clock_routing``).
 
 Pins
 ----

@@ -52,4 +52,10 @@ top_clock_plan        d86c946   recover     -4.0      -8.0       +10.0   0      
 top_clock_plan        346e5c5   route       -22.0     not read   not     0         0         not read
                                                                  read
 release_1_1_signoff   346e5c5   recover     +5.1      0          +10.0   0         0         11,659
+top_clock_routing     5deccec   route       -137.4    not read   not     0         not read  not read
+                                                                 read
+top_clock_routing     5deccec   route       -114.6    -16,226    +5.3    0         not read  not read
+top_clock_routing     5deccec   grt         -182.7    -24,317    +5.7    0         not run   not read
+top_clock_routing     5deccec   route       -70.2     -20,401    +10.1   0         not read  not read
+top_clock_routing     bda323a   eco         +9.9      0          +7.8    0         0         not read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

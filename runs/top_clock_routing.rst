@@ -13,7 +13,9 @@ Every attempt starts from the layout of release 1.1 (``make`` at commit
 346e5c5, the same layout as run ``release_1_1_signoff``): from its placed
 database where the clock tree was built again, from its clock tree database
 where only the global route changed, and from the ECO stage's first pass
-where only the ECO stage's end changed. Slack is the layout tool's own
+where only the ECO stage's end changed. Attempts B to E and A2 were
+uncommitted changes on commit 5deccec; A is commit 9ce2ec2 and the kept
+change commit bda323a. Slack is the layout tool's own
 reading at the end of each stage (func, SS) unless the column says "OR",
 OpenROAD's extraction of the DEF, as sign-off extracts. Slews are the
 layout tool's extraction unless marked "report" (the clock tree report,
@@ -83,12 +85,16 @@ A2: the route stage gives the    as       -102.2  -104.7   not run  no net over 
 wide rule on M6 and M7 in place  release                            stage's repair stopped after two
 of taking the tree's rule away                                      rounds, the ECO's first pass
                                                                     gained nothing
-A (kept): the ECO end gives the  as       as      +10.6    +5.3     root 75.7 ps to under 75 ps,
-wide rule on M6 and M7 alone     release  release                   clknet_8_14__f_clk 94.4 to 76.7 ps;
-                                                                    report 78.2 ps at
-                                                                    clkbuf_leaf_7_clk/A, skew 43.2 ps,
-                                                                    insertion 478.6 ps (mean 455.0),
-                                                                    34 of 34 checks pass
+A: the ECO end gives the wide    as       as      +10.6    +5.3     root 75.7 ps to under 75 ps,
+rule (M6 and M7) on M6 and M7    release  release                   clknet_8_14__f_clk 94.4 to 76.7 ps;
+alone                                                               report 78.2 ps, 34 of 34 checks
+                                                                    pass; sign-off's routing check
+                                                                    fails (below)
+Kept: the ECO end gives a BUFx24 as       as      +9.9     +5.2     report 75.2 ps at
+driver and the wide rule on M6   release  release                   clkbuf_leaf_7_clk/A, skew 43.2 ps,
+alone, held to M6 and M7                                            insertion 481.0 ps (mean 457.2),
+                                                                    34 of 34 checks pass; no rule
+                                                                    check marker
 ================================ ======== ======= ======== ======== ==================================
 
 Causes:
@@ -119,11 +125,43 @@ Causes:
   ECO end now gives the rule back where it made a net slower. Run on E's
   database, the step took that net back from 107.5 to 76.0 ps.
 
-Kept: the release's tree and route stage, and a slew repair at the end of
-the ECO stage that gives the wide rule, on M6 and M7, to any tree net over
-75 ps and takes it back where it did not help
-(``flow/lbm_top/clock_rules.tcl``). The same step run at 8 and at 7
-threads wrote the same DEF.
+A's layout went through ``make signoff`` at commit 35616b2. The top passed
+every sign-off check but ``routing``::
+
+    FAIL  routing      5 of 6 items passed, 1722 s
+            fail rules/Metal_Spacing/M7: 1 in .../routing/violations.txt: clknet_8_14__f_clk at 151.920 278.480 um
+
+The router's own check after the slew repair showed the same marker. Two
+wide M7 runs of the net, 0.192 um apart, were joined by a short M6 jog,
+which leaves 0.032 um between them where the 0.16 um width asks for
+0.072 um. A metal patch over the gap broke M7's rectangle-only rule (two
+"Rect Only" markers), the layout tool's marker repair left it, and other
+router seeds either kept a marker or gave clean routes of 76.3 to 86.4 ps,
+depending on the route that they started from (16 seeds from the ECO's
+state: one clean route at 80.1 ps, then the same marked route at 75.4 ps
+every time). On the release's ECO database:
+
+================================== ================== ========= ========
+Change to ``clknet_8_14__f_clk``   Slew (ps)          Markers   Setup
+                                                                (ps)
+================================== ================== ========= ========
+none (release 1.1)                 94.8               0         +9.2
+BUFx16f driver                     84.0               0         +10.2
+BUFx24 driver                      80.0               0         +9.2
+wide rule on M6 alone              93.2               0         +10.5
+BUFx24 driver, wide rule on M6     76.9               0         +10.2
+================================== ================== ========= ========
+
+The driver's term and the wire's both count on this net, 175 um of wire to
+four leaf buffers. Kept: at the end of the ECO stage a tree net over 75 ps
+gets a BUFx24 driver and the wide rule on M6 alone, is routed again on M6
+and M7, loses the rule again where it made the net slower, and is routed
+again with other seeds where the router leaves a marker on it
+(``flow/lbm_top/clock_rules.tcl``). On the release's routed database this
+gives the kept row of the attempts table: the root net and
+``clknet_8_14__f_clk`` take it, no marker is left, and setup on OpenROAD's
+extraction is +5.2 ps before and after recovery. The step run at 6 and at
+8 threads wrote the same DEF.
 
 The global route's gap to detailed routing
 ------------------------------------------

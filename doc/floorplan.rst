@@ -357,7 +357,8 @@ M7 runs of the net by a short M6 jog and left a 0.032 um gap inside it,
 which sign-off's routing check failed and which the kit's M7, which takes
 rectangles only, allows no patch for. Each such net costs five tracks of M6
 along its M6 runs; on the release layout two nets took it, the root net
-(120 um) and one upper net (175 um). Giving the rule in the route stage
+(117 um of wire, 100 um of it on M6) and one upper net (172 um, 59 um on
+M6). Giving the rule in the route stage
 instead changed what the route stage's repair reached (-102 ps against -22
 ps), and giving every upper net a rule of the table when the tree is built
 changed the branches' delays after the builder had balanced them, so that

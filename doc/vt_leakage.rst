@@ -203,3 +203,27 @@ mode. The worst path into the tiles fell from +23.2 ps to +6.8 ps in
 OpenSTA, below the stage's 10 ps setup margin, which the stage's own timer,
 in the ``flow`` mode, did not read it to cross; it stays above the top's
 worst slack.
+
+From release 1.2 the top's recovery keeps 18 ps of setup margin in place of
+10 ps (``lbm_top_RECOVER_SETUP_MARGIN`` in the Makefile), so that the
+sign-off figure shows the margin that the layout has: at 10 ps, recovery
+lowered every endpoint above it to 10 ps, which capped what sign-off could
+read wherever it ran. On the layout of release 1.2 (``make vt-report`` on
+the ECO stage's and the recovered DEF, run release_1_2_signoff) it swapped
+12,762 of 20,698 candidates and kept 12,744:
+
+=============================== ============== ============== ==============
+Figure                          Before         After, 18 ps   Release 1.1,
+                                recovery                      after, 10 ps
+=============================== ============== ============== ==============
+Counted cells                   81,263         81,263         81,263
+RVT                             72.2%          85.2%          86.1%
+LVT                             8.5%           6.3%           6.1%
+SLVT                            19.3%          8.5%           7.9%
+Leakage at TT, total            192.3 uW       104.3 uW       97.8 uW
+Setup WNS, func, SS (stage)     +5.23 ps       +5.23 ps       +5.19 ps
+Setup WNS, sign-off             not run        +5.13 ps       +5.09 ps
+=============================== ============== ============== ==============
+
+The worst endpoint was not recovered at either margin; the larger margin
+keeps 6.5 uW of the top's own leakage (the SRAMs' 4.9 mW is unchanged).

@@ -58,4 +58,5 @@ top_clock_routing     5deccec   route       -114.6    -16,226    +5.3    0      
 top_clock_routing     5deccec   grt         -182.7    -24,317    +5.7    0         not run   not read
 top_clock_routing     5deccec   route       -70.2     -20,401    +10.1   0         not read  not read
 top_clock_routing     bda323a   eco         +9.9      0          +7.8    0         0         not read
+release_1_2_signoff   bda323a   recover     +5.1      0          +10.0   0         0         11,659
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

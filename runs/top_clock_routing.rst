@@ -244,9 +244,9 @@ A trunk of large buffers balanced to the bank band, the strip, the port
 strip and the tile row was not built. The only shallower tree tried (B)
 had a later insertion, not an earlier one, so it gives no figure for the
 derate cost; that of the kept tree is the margin record's, about 31 ps on
-every long path class, with the whole tree 5.5 ps earlier (mean insertion
-455.0 ps at SS, 276.9 ps at FF, against 460.0 and 285.6) because the root
-net now has the wide rule, which the two branches share.
+every long path class, with the whole tree 2.8 ps earlier (mean insertion
+457.2 ps at SS, 281.8 ps at FF, against 460.0 and 285.6) because the root
+net now has the BUFx24 driver and the wide rule, which every branch shares.
 
 A result transport stage was judged on the ECO database before recovery on
 OpenROAD's extraction: the W0 to W1 class, which is also the design's worst

@@ -101,6 +101,11 @@ views)::
     flat timing: pass
     make signoff: every step passed
 
+The release run of the top ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lbm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 ``make handoff`` then built the eleven hand-off views from this build, and
 ``make handoff-check`` rebuilt the tile's LEF and three Liberty views equal
 to them (``rebuilt``, 4 of 4). The tile's LEF keeps its sha256 (1c60481a),

@@ -46,7 +46,7 @@ passed. ``signoff run --release`` then ran on the build of bda323a:
 Level                ``make signoff``              ``signoff run --release``
 ==================== ============================= =============================
 lbm_tile             SIGNOFF PASS, 26 checks       SIGNOFF PASS, 27 checks
-lbm_top              SIGNOFF PASS, 28 checks       TOP_RELEASE
+lbm_top              SIGNOFF PASS, 28 checks       SIGNOFF PASS, 29 checks
 ==================== ============================= =============================
 
 Figures

@@ -197,3 +197,61 @@ Second review
      - the top's sign-off power check, whose report notes that each
        ``lbm_tile`` counts with the 58.48 mW of its own run (runs
        ``top_signoff_1`` and ``top_signoff_2``)
+
+Result transport stage
+----------------------
+
+The WT stage (Baskunchak-LBM specification, section Top pipeline) was
+reviewed against the specification alone, with the change to the feeder,
+the timestep controller and the scan ports. The review walked the cycles
+of the last address of a timestep with four tiles: the data reach W1 one
+cycle later, and the write request, the write address, the keep-low flag,
+the drain, the next launch, the buffer swap and the run's end follow tile
+0's valid bit through its own WT register by the same cycle. The last write
+still lands one edge before the next timestep samples address 255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-1
+     - A write request one cycle ahead of its data, or a launch, drain and
+       swap taken from tile 0's valid bit before WT, writes the wrong words
+       and, in the second case, writes address 255 into the buffer that the
+       next timestep reads. Both were made on copies of the RTL: each failed
+       ``workload``, ``overlap``, ``reset_core``, ``reset_apb`` and
+       ``tile_vectors`` with unload beats that differ from the expected file
+       (address 255 at beat 2422 in ``tile_vectors``).
+     - high if made
+     - The controller counts tile 0's results from a register beside WT,
+       so every action that follows a result moves with it.
+     - top ``workload``, ``overlap``, ``reset_core``, ``reset_apb`` and
+       ``tile_vectors``, which compare every unload beat
+   * - T-2
+     - The scan budget said 16,713 flip-flops would put 967 on each of 16
+       chains. They put 1,045, over the limit of 1,000.
+     - low
+     - The figure is corrected. The top has 19 ``clk`` chains of about 880.
+     - the scan shift check, which shifts through every chain of the final
+       netlist
+   * - T-3
+     - No run resets the core in the last three cycles of a timestep, where
+       the delayed valid bit and the last write are in flight. The
+       ``reset_core`` run resets within the first timestep only.
+     - low
+     - None in the design: the register is reset with the core, and the core
+       reset lasts about 59 cycles, longer than the tile reset's one-cycle
+       lag. The case stays untested, because the testbench is locked.
+     - not covered
+   * - T-4
+     - The signed-off configuration has four tiles, so no sign-off run
+       builds the eight-tile write timing.
+     - low
+     - None. The top testbench passed with ``N_TILES`` = 8 on a copy of the
+       RTL (timestep 277 cycles), outside sign-off.
+     - not covered by sign-off

@@ -26,7 +26,7 @@ carry no pin.
 =================== =====================================================
 West edge y (um)    Pins
 =================== =====================================================
-4.00 to 109.95      ``scan_en``, ``scan_in[60:0]``, ``scan_out[60:0]``
+4.00 to 109.95      ``scan_en``, ``scan_in[63:0]``, ``scan_out[63:0]``
 112.95 to 181.95    ``s_axis_tdata[255:0]``, ``s_axis_tlast``,
                     ``s_axis_tready``, ``s_axis_tvalid``
 182.95 to 186.95    ``clk``, ``rst_n``
@@ -180,8 +180,8 @@ The margin in the block is the period less the budget and the 20 ps setup
 uncertainty. The stream engine on the chip is placed next to the west edge,
 and the block's port registers sit next to their pins. In the shift mode
 every port takes the stream ports' share of the period (272 / 680), 2.0 ns of
-5.0 ns. The ``clk`` chains use ``scan_in[59:0]`` and ``scan_out[59:0]``,
-with ``scan_en`` timed against ``clk``, and the ``pclk`` chain uses bit 60.
+5.0 ns. The ``clk`` chains use ``scan_in[62:0]`` and ``scan_out[62:0]``,
+with ``scan_en`` timed against ``clk``, and the ``pclk`` chain uses bit 63.
 In the functional mode ``scan_en`` is held at 0, and the scan paths are only
 bounded by the shift period. Timing is signed off at SS for setup and at SS
 and FF for hold, with 5% OCV.
@@ -199,7 +199,7 @@ Scan
 Port         Dir   Description
 ============ ===== ==================================================
 scan_en      in    shift enable, 0 in the functional mode
-scan_in      in    ``11 N_TILES + 17`` chain inputs, 61 with four tiles
+scan_in      in    ``11 N_TILES + 20`` chain inputs, 64 with four tiles
 scan_out     out   chain outputs, in the same order
 ============ ===== ==================================================
 

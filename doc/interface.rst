@@ -9,8 +9,8 @@ of the tile macro. The arithmetic and the pipelines are in the specification.
 Top ports
 ---------
 
-All top ports are on the west edge. ``W`` is ``N_TILES * 11 + 17``, which is
-61 with four tiles.
+All top ports are on the west edge. ``W`` is ``N_TILES * 11 + 20``, which is
+64 with four tiles.
 
 ====================== ===== ===== ==============================================
 Port                   Dir   Clock Description
@@ -41,7 +41,7 @@ scan_out[W-1:0]        out         scan chain outputs
 ====================== ===== ===== ==============================================
 
 Scan chain ``t*11 + n`` (``t`` below ``N_TILES``, ``n`` below 11) is chain
-``n`` of tile ``t``. Chains ``N_TILES*11`` to ``N_TILES*11 + 15`` are the
+``n`` of tile ``t``. Chains ``N_TILES*11`` to ``N_TILES*11 + 18`` are the
 top's own ``clk`` chains, and the last chain holds the ``pclk`` registers. The
 RTL ties ``scan_out`` of the top's own chains low. The chains are stitched in
 the layout.

@@ -106,6 +106,9 @@ R0       SRAM data 218 ps after the clock, buffer select, select     bank pair
 R1       lane rotation (wiring), transport register                  tile channel
 T0 to TL tile, from input register to output register                tile
 W0       result register, at the tile's east edge                    tile channel
+WT       result transport register                                   between the
+                                                                     channel and the
+                                                                     strip
 W1       transport register, load data select                        transport strip
 W2       write register, drives the write data of both banks of the  bank pair
          pair
@@ -120,25 +123,29 @@ pair's channel. Every other stage is a register-to-register hop of at most
 about 500 um with little logic. The controller's requests reach the 19 pairs
 through a request register in each pair (A1). The tile's outputs are weak
 drivers, so their first register (W0) stands beside its ``f_out`` pin in
-the channel east of the tile, and W1 carries the results along the strip to
-the pair's column. The tile's inputs leave it little of the cycle, so each
+the channel east of the tile, WT carries them out of the channel, and W1
+along the strip to the pair's column. Without WT the hop from W0 to W1 is up
+to 646 um, over the 450 um that a hop carries in this layout (Baskunchak-LBM
+floorplan, Wire reach). The tile's inputs leave it little of the cycle, so each
 R1 register stands beside its ``f_in`` pin in the channel west of the tile.
 
-The last write of a timestep is made ``L + 9`` cycles after the cycle A of
-its address, where ``L`` is the tile latency. The cycle A of the next
-timestep's first address can come one cycle before that write, because its
-read is sampled two cycles later. With eight tiles a timestep takes
-``263 + L`` cycles.
+The last write of a timestep is made ``L + 10`` cycles after the cycle A of
+its address, where ``L`` is the tile latency. The controller counts tile 0's
+results one cycle after W0, beside WT, so that the write request, the drain,
+the next timestep's launch and the buffer swap follow the results through
+WT together. The cycle A of the next timestep's first address can come one
+cycle before the last write, because its read is sampled two cycles later.
+With eight tiles a timestep takes ``264 + L`` cycles.
 
 With four tiles, tile ``t`` takes lane ``t`` in the first cycle of each
 address and lane ``t + 4`` in the second. The read address advances every
 second cycle, the select register holds its word for two cycles, and the
 write register assembles the word over two cycles and writes it once. A
-timestep takes ``519 + L`` cycles.
+timestep takes ``520 + L`` cycles.
 
 The target is a fill of at most 28 cycles beyond ``2048 / N_TILES``, that is,
 at most 540 cycles a timestep with four tiles and 284 with eight. At ``L`` of
-14 either count leaves seven cycles for added transport stages. The top
+14 either count leaves six cycles for added transport stages. The top
 testbench measures the timestep length in a sustained run.
 
 Tile pipeline
@@ -361,17 +368,17 @@ Level        Chains                      Flip-flops per chain  Scan ports
 tile         ``S_T`` = 11, ``clk``       854 or 855            ``scan_in``,
                                                                ``scan_out``
                                                                [10:0]
-top, own     16 on ``clk``, 1 on         about 830 on ``clk``  part of the
+top, own     19 on ``clk``, 1 on         about 880 on ``clk``  part of the
              ``pclk``                                          top's ports
-top, ports   ``11 N_TILES + 17``, 61                           ``scan_in``,
+top, ports   ``11 N_TILES + 20``, 64                           ``scan_in``,
              with four tiles                                   ``scan_out``
 ============ =========================== ===================== ==============
 
 Eleven tile chains follow from the planned 9,000 flip-flops at 900 a chain,
 with one to spare, and hold the 9,395 flip-flops that the first synthesis
-counted. The top's own 13,670 flip-flops (four tiles) would put about 1,030
-on each of 13 ``clk`` chains, over the limit, so the top has 16 ``clk``
-chains. The ``pclk`` domain has a few hundred flip-flops and one chain. The
+counted. The top's own ``clk`` flip-flops, 15,496 in the layout of release
+1.2 and 16,713 with the WT registers (four tiles), would put 1,045 on each
+of 16 chains, over the limit, so the top has 19 ``clk`` chains (880 each). The ``pclk`` domain has a few hundred flip-flops and one chain. The
 order of the top's scan ports is given in the interface document.
 
 In shift mode ``scan_en`` opens every tile clock gate and holds the ``ce``

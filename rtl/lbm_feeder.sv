@@ -18,6 +18,7 @@ module lbm_feeder #(
   localparam int DIRECTION_X [19] = '{0, 1, -1, 0, 0, 0, 0, 1, -1, 1, -1, 1, -1, 1, -1, 0, 0, 0, 0};
 
   logic [N_TILES-1:0][303:0] result;
+  logic [N_TILES-1:0][303:0] transport;
 
   // R1 transport registers
   // Each direction of each tile has its own copy of the phase, so that no
@@ -52,6 +53,13 @@ module lbm_feeder #(
     always_ff @(posedge clk) begin
       result[tile] <= tile_result[tile];
     end
+
+    // WT result transport registers, between the channel and the pair
+    // columns. The controller counts tile 0's results one cycle later to
+    // match them.
+    always_ff @(posedge clk) begin
+      transport[tile] <= result[tile];
+    end
   end
 
   // W1 transport registers and load data select
@@ -67,7 +75,7 @@ module lbm_feeder #(
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
       always_ff @(posedge clk) begin
         if (run_mode)
-          write_data[direction][16*lane +: 16] <= result[lane % N_TILES][16*direction +: 16];
+          write_data[direction][16*lane +: 16] <= transport[lane % N_TILES][16*direction +: 16];
         else if (load_position[direction])
           write_data[direction][16*lane +: 16] <= load_data[16*lane +: 16];
         else

@@ -41,6 +41,7 @@ module lbm_timestep_controller #(
   logic                   valid_r0;
   logic                   phase_a1;
   logic                   phase_s;
+  logic                   result_valid_t;
   logic [RESULT_BITS-1:0] result_count;
   logic                   result_write;
   logic                   last_result;
@@ -133,8 +134,18 @@ module lbm_timestep_controller #(
 
   // result count and drain
   // Tile 0 stands for every tile. Counting its results gives the write
-  // address and the drain for any tile latency.
-  assign last_result = result_valid & (&result_count);
+  // address and the drain for any tile latency. Its valid bit is taken one
+  // cycle late, beside the WT transport registers, so that the write
+  // request, the drain, the next launch and the buffer swap all follow the
+  // results through that stage together.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      result_valid_t <= 1'b0;
+    else
+      result_valid_t <= result_valid;
+  end
+
+  assign last_result = result_valid_t & (&result_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +158,7 @@ module lbm_timestep_controller #(
       run_active <= 1'b0;
       current <= 1'b0;
     end else begin
-      result_count <= result_count + RESULT_BITS'(result_valid);
+      result_count <= result_count + RESULT_BITS'(result_valid_t);
       launch <= run_start | (last_result & (steps_left != 16'd1));
       drained <= last_result;
       finishing <= last_result & (steps_left == 16'd1);
@@ -158,7 +169,7 @@ module lbm_timestep_controller #(
     end
   end
 
-  // W0 write control
+  // write control
   if (N_TILES == 4) begin : g_pairs
     assign result_write = result_count[0];
   end else begin : g_single
@@ -169,7 +180,7 @@ module lbm_timestep_controller #(
     if (!rst_n)
       write_valid <= 1'b0;
     else if (run_active)
-      write_valid <= result_valid & result_write;
+      write_valid <= result_valid_t & result_write;
     else
       write_valid <= load_valid;
   end

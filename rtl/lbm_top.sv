@@ -22,8 +22,8 @@ module lbm_top #(
   output logic                     apb_pready,
   output logic                     apb_pslverr,
   input  logic                     scan_en,
-  input  logic [N_TILES*11+16:0]   scan_in,
-  output logic [N_TILES*11+16:0]   scan_out
+  input  logic [N_TILES*11+19:0]   scan_in,
+  output logic [N_TILES*11+19:0]   scan_out
 );
 
   localparam int DIRECTION_Y [19] = '{0, 0, 0, 1, -1, 0, 0, 1, -1, -1, 1, 0, 0, 0, 0, 1, -1, 1, -1};
@@ -303,6 +303,6 @@ module lbm_top #(
   end
 
   // top chains, stitched in the layout
-  assign scan_out[N_TILES*11 +: 17] = '0;
+  assign scan_out[N_TILES*11 +: 20] = '0;
 
 endmodule

@@ -48,7 +48,7 @@ set min_route_layer M2
 set max_route_layer M7
 
 # scan
-set scan_chains {{clk 44 16} {pclk 60 1}}
+set scan_chains {{clk 44 19} {pclk 63 1}}
 set scan_max_length 1000
 set scan_reset {{rst_n 0} {presetn 0}}
 set scan_reset_edges {clk 59 pclk 4}

@@ -290,17 +290,18 @@ controller to the A1 registers   373           yes
 ================================ ============= ===========================
 
 The placer puts each W1 register beside its single load, the pair's W2
-register, so that the W0 to W1 hop carries nearly the whole way from the
-tile to the pair in one cycle. Holding the W1 registers in the strip moved
-the placement enough that global routing congested at the port strip and
-over the tile row, and that layout was not kept. A transport stage on the
-read or result hop would take 1,216 to 2,432 scan flip-flops, and the top's
-16 ``clk`` chains have room for 504 under the limit of 1,000. The number of
-chains is the project's choice, not the specification's: such a stage needs
-two to three more chains, and with them a wider ``scan_in`` and
-``scan_out`` in the interface and the hand-off views. The read, load, gather
-and result hops are closed by repair on the routed wires so far, and the
-result hop sets the top's margin (run ``top_clock_plan``).
+register. Holding the W1 registers in the strip moved the placement enough
+that global routing congested at the port strip and over the tile row, and
+that layout was not kept. The result hop therefore has a transport stage of
+its own (WT), 1,216 flip-flops on three more ``clk`` chains. The placer puts
+a free WT register beside its two W1 loads, which leaves the hop from W0 as
+long as before, so each WT register whose W0 register lies more than the
+450 um of the table above from its loads is moved halfway after the first
+placement (``transport_reach``, 145 of 1,216 in run ``top_transport_stage``)
+and left free for the timing-driven placement. Moving all of them, or
+holding them there, crowded the strip at x = 150 to 200 um until global
+routing overflowed. The read, load and gather hops are closed by repair on
+the routed wires.
 
 Clock tree routing
 ------------------
@@ -344,12 +345,18 @@ a third further than the minimum width.
 
 The flow therefore keeps the tree that the builder balanced, with its own
 rule on the upper half of its levels. The route stage routes a net whose
-slew passes 75 ps again without that rule, as before. At the end of the ECO
-stage, whose repairs may move clock pins and route clock nets again, a net
-still over 75 ps gets the strongest clock buffer (BUFx24) as its driver,
-which lowers the driver's term, and the wide rule on M6, which lowers the
-wire's, and is routed again on M6 and M7 alone; a net that the rule made
-slower gets its former rule back (``flow/lbm_top/clock_rules.tcl``). On M4
+slew passes 75 ps again without that rule, as before. The ECO stage repairs
+the nets still over 75 ps before its last timing repair, so that the repair
+sees their new delays, and checks them again at its end
+(``flow/lbm_top/clock_rules.tcl``). Such a net gets the strongest clock
+buffer (BUFx24) as its driver, centred on its loads, which lowers the
+driver's term, and the wide rule on M6, which lowers the wire's, and is
+routed again on M6 and M7 alone. A net that the rule made slower gets its
+former rule back, and one still over the limit with it has its loads split
+between its driver and a copy. A net behind a buffer weaker than x12 is
+split at once, because an upsized driver slows the weaker net above it and
+every flop behind that net, and a driver weaker than the tree's BUFx12f is
+given BUFx12f, not BUFx24 (run ``top_transport_stage``). On M4
 and M5, where the rule is not set, the router took such a net at the
 minimum width and its slew rose, so the layers are held. M7 keeps the
 minimum width: with the rule on M7 as well, the router joined two parallel

@@ -123,11 +123,12 @@ pair's channel. Every other stage is a register-to-register hop of at most
 about 500 um with little logic. The controller's requests reach the 19 pairs
 through a request register in each pair (A1). The tile's outputs are weak
 drivers, so their first register (W0) stands beside its ``f_out`` pin in
-the channel east of the tile, WT carries them out of the channel, and W1
-along the strip to the pair's column. Without WT the hop from W0 to W1 is up
-to 646 um, over the 450 um that a hop carries in this layout (Baskunchak-LBM
-floorplan, Wire reach). The tile's inputs leave it little of the cycle, so each
-R1 register stands beside its ``f_in`` pin in the channel west of the tile.
+the channel east of the tile. WT stands halfway to the pair where the hop
+from W0 to W1 is longer than the 450 um that one cycle carries in this
+layout (Baskunchak-LBM floorplan, section Wire reach in one cycle), and W1
+stands by the pair. The tile's inputs leave it little of the cycle, so
+each R1 register stands beside its ``f_in`` pin in the channel west of the
+tile.
 
 The last write of a timestep is made ``L + 10`` cycles after the cycle A of
 its address, where ``L`` is the tile latency. The controller counts tile 0's

@@ -9,6 +9,10 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+# the level's clock changes, ahead of the last repair so that it sees them
+if {$::env(ECO_LAST) && [file exists flow/$level/eco_clock.tcl]} {
+  source flow/$level/eco_clock.tcl
+}
 # the last violations, repaired and rerouted in rounds on the routed database
 source $::env(ECO_REPAIR)
 # the level's own changes on the routed database, after the last repair

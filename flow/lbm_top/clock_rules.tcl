@@ -64,12 +64,95 @@ proc clock_net_slew {net} {
   return $worst
 }
 
-# Gives the drivers of the nets the strongest clock buffer, legalizes the
-# placement around them and destroys the wires of every net of a cell that
-# moved. Runs inside an incremental global route, with the fillers out.
-proc upsize_clock_drivers {nets} {
+# Moves a clock driver to the middle of its loads' bounding box, where the
+# longest branch of its net is shortest. The upsized driver does not fit
+# where the tree builder put it, and the legalizer had moved one 19 um away
+# from its loads, which left its net at 83 ps with the wide rule.
+proc centre_driver {driver} {
+  set net [[$driver findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} return
+  set master [$driver getMaster]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+}
+
+# Splits a clock net's loads in two along the longer side of their bounding
+# box, and gives the far half a copy of the driver, fed from the driver's
+# own input. Both drivers are then centred on their loads. A net whose
+# upsized and centred driver still leaves it over the limit has too much
+# wire for one driver: one such net of ten loads over 57 x 86 um stayed at
+# 83 ps with BUFx24 and the wide rule.
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set driver [$net getFirstDriverInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    lappend loads [list $iterm $x $y]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+  set name [$driver getName]_split
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [$driver getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  centre_driver $driver
+  centre_driver $copy
+  puts "clock slew: [$net getName] split, [llength $far] of [llength $loads] loads to $name"
+  return $copy_net
+}
+
+# The drive of a clock buffer from its master's name (BUFx12f is 12); the
+# clock port, which has no cell, counts as strong.
+proc buffer_strength {inst} {
+  if {$inst eq "NULL"} {
+    return 1000
+  }
+  return [master_strength [$inst getMaster]]
+}
+
+proc master_strength {master} {
+  if {[regexp {^BUFx(\d+)} [$master getName] -> strength]} {
+    return $strength
+  }
+  return 0
+}
+
+# Gives the drivers of the nets the strongest clock buffer, centres them on
+# their loads, splits the nets of $splits, legalizes the placement around
+# them and destroys the wires of every net of a cell that moved. Runs inside an incremental global route, with the fillers out.
+# Returns the other clock nets whose wires it destroyed, such as the net
+# into an upsized driver.
+proc upsize_clock_drivers {nets {splits {}}} {
   set block [ord::get_db_block]
   set strongest [[ord::get_db] findMaster $::clock_slew_driver]
+  set tree_buffer [[ord::get_db] findMaster $::clock_root_buffer]
   set drivers {}
   foreach net $nets {
     set driver [$net getFirstDriverInst]
@@ -78,21 +161,33 @@ proc upsize_clock_drivers {nets} {
       lappend drivers $driver
     }
   }
-  if {![llength $drivers]} {
-    return 0
+  if {![llength $drivers] && ![llength $splits]} {
+    return {}
   }
   set places [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
   }
+  # A driver weaker than the tree's own buffer takes that buffer first: a
+  # BUFx4 made BUFx24 brought its 1,085 flops so much earlier that an SRAM's
+  # clock came after the mean flop arrival at FF.
   foreach driver $drivers {
-    puts "clock slew: [$driver getName] [[$driver getMaster] getName] to $::clock_slew_driver"
-    $driver swapMaster $strongest
+    set master [expr {[buffer_strength $driver] < [master_strength $tree_buffer] ? $tree_buffer : $strongest}]
+    puts "clock slew: [$driver getName] [[$driver getMaster] getName] to [$master getName]"
+    $driver swapMaster $master
+    centre_driver $driver
   }
+  set added {}
+  foreach net $splits {
+    lappend added [split_clock_net $net]
+    lappend drivers [$net getFirstDriverInst] [[lindex $added end] getFirstDriverInst]
+  }
+  global_connect
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
-    if {$inst in $drivers || [dict get $places [$inst getName]] ne [$inst getLocation]} {
+    if {$inst in $drivers || ![dict exists $places [$inst getName]]
+        || [dict get $places [$inst getName]] ne [$inst getLocation]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -101,10 +196,14 @@ proc upsize_clock_drivers {nets} {
       }
     }
   }
-  foreach net [lsort -unique $touched] {
+  set clocks {}
+  foreach net [lsort -unique [concat $touched $added]] {
     destroy_wire $net
+    if {[$net getSigType] eq "CLOCK" && $net ni $nets} {
+      lappend clocks $net
+    }
   }
-  return [llength $drivers]
+  return $clocks
 }
 
 # the nets named by the router's rule check in a report
@@ -191,6 +290,7 @@ proc repair_clock_slew {limit rounds spef drc_report} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set slow {}
     set back {}
+    set splits {}
     foreach net [tree_nets] {
       set slew [clock_net_slew $net]
       set name [$net getName]
@@ -201,27 +301,53 @@ proc repair_clock_slew {limit rounds spef drc_report} {
             $round $name $slew $before]
           lappend back $net
           dict set tried $name [list $before $rule back]
+        } elseif {$slew > $limit && $state eq "wide"} {
+          puts [format "clock slew: round %d %s %.1f ps with the wide rule: split" $round $name $slew]
+          lappend splits $net
+          dict set tried $name [list $before $rule split]
         } elseif {$slew > $limit} {
           puts [format "clock slew: round %d %s %.1f ps, left (%s)" $round $name $slew \
-            [expr {$state eq "wide" ? "wide already" : "slower when wide"}]]
+            [expr {$state eq "split" ? "split already" : "slower when wide"}]]
         }
         continue
       }
       if {$slew <= $limit} continue
+      # Behind a weaker buffer than x$::clock_upsize_parent, an upsized driver
+      # slows the net above it: a BUFx24 behind a BUFx4 made that net's other
+      # 1,085 flops 8 to 21 ps later and the tree's skew 66.9 ps. The wide
+      # rule alone made such nets slower. Their loads are split instead.
+      set parent [[[$net getFirstDriverInst] findITerm A] getNet]
+      if {[buffer_strength [$parent getFirstDriverInst]] < $::clock_upsize_parent} {
+        puts [format "clock slew: round %d %s %.1f ps behind a weak buffer: split" $round $name $slew]
+        dict set tried $name [list $slew [$net getNonDefaultRule] split]
+        lappend splits $net
+        continue
+      }
       puts [format "clock slew: round %d %s %.1f ps" $round $name $slew]
       dict set tried $name [list $slew [$net getNonDefaultRule] wide]
       lappend slow $net
     }
-    if {![llength $slow] && ![llength $back]} break
+    if {![llength $slow] && ![llength $back] && ![llength $splits]} break
     remove_fillers
     global_route -start_incremental
-    upsize_clock_drivers $slow
+    set neighbours [upsize_clock_drivers $slow $splits]
     filler_placement $::fill_masters
     set upper {}
     set leaves {}
     foreach net $slow {
       $net setNonDefaultRule $wide
       destroy_wire $net
+    }
+    # A clock net that the upsizing opened keeps its rule and is held to the
+    # same layers as a repaired one. Routed free, the net into an upsized
+    # driver rose from 56 to 85 ps and from 72 to 129 ps, and the next round
+    # upsized its own driver in turn.
+    set parted {}
+    foreach net $splits {
+      lappend parted $net [[ord::get_db_block] findNet [$net getName]_split]
+    }
+    foreach net [concat $slow $neighbours] {
+      if {$net in $parted} continue
       if {[clock_leaf $net]} {
         lappend leaves $net
       } else {
@@ -235,7 +361,7 @@ proc repair_clock_slew {limit rounds spef drc_report} {
     if {[llength [info commands route_nets_on]]} {
       route_nets_on $::clock_upper_layers $upper
       route_nets_on $::clock_leaf_layers $leaves
-      route_nets_free $back
+      route_nets_free [concat $back $parted]
     }
     global_route -end_incremental
     detailed_route -output_drc $drc_report -verbose 0
@@ -243,7 +369,7 @@ proc repair_clock_slew {limit rounds spef drc_report} {
     write_spef $spef
     read_spef $spef
     read_sdc_against_tree
-    clean_clock_routes [concat $slow $back] $limit $drc_report
+    clean_clock_routes [concat $slow $back $splits] $limit $drc_report
   }
   set open 0
   foreach net [tree_nets] {

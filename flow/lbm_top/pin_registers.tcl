@@ -66,6 +66,72 @@ if {[llength $moved] != [expr {609 * [dict size $tiles]}]} {
 }
 
 detailed_placement
+
+# WT registers halfway along the result hop
+# The placer puts each WT register beside its two loads at W1, which leaves
+# the hop from W0 as long as it was without the stage. Where the hop is
+# longer than one cycle carries (transport_reach), the register is moved to
+# the middle of its W0 register and its loads before the timing-driven
+# placement. Moved on every hop, or held there, they crowded the strip at
+# x = 150 to 200 um, where global routing then overflowed.
+proc load_centre {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "[$inst getName] drives nothing"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set halfway {}
+foreach inst [$block getInsts] {
+  if {![regexp $transport_name_pattern [$inst getName] -> bit]} continue
+  set source [$block findInst [string map [list transport result] [$inst getName]]]
+  if {$source eq "NULL"} {
+    error "[$inst getName] has no W0 register"
+  }
+  lassign [$source getLocation] x0 y0
+  lassign [load_centre $inst] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= [ord::microns_to_dbu $transport_reach]} continue
+  $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $inst setPlacementStatus PLACED
+  lappend halfway $inst
+}
+puts "pin registers: [llength $halfway] WT registers moved halfway"
+
+# load beat counters at their port
+# The beat position and address advance on s_axis_tvalid, which arrives 272
+# ps into the cycle. The placer drew them 300 to 400 um north, toward the
+# strip that their copies feed, and that path set the top's margin at
+# sign-off (+3.2 ps). They are held beside the port, and the copies take the
+# long hop in a cycle of their own.
+set port_core_x [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu $port_register_inset]}]
+foreach {pattern port} $port_registers {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
+    $inst setLocation $port_core_x $port_y
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+    incr count
+  }
+  if {!$count} {
+    error "no register matches $pattern"
+  }
+}
+
+detailed_placement
 foreach inst $moved {
   $inst setPlacementStatus FIRM
 }

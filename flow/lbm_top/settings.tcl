@@ -20,6 +20,13 @@ set bank_name_pattern {pair\D*(\d+)\D.*\.u_bank_([ab])}
 set tile_name_pattern {tile\D*(\d+)}
 set result_name_pattern {^u_feeder\.result\\?\[(\d+)}
 set input_name_pattern {^u_feeder\.tile_input\\?\[(\d+)}
+set transport_name_pattern {^u_feeder\.transport\\?\[(\d+)}
+# a register-to-register hop that fits one cycle, in um of Manhattan length
+# (the floorplan document, section Wire reach in one cycle)
+set transport_reach 450.0
+# registers held beside the port that they count, and how far into the core
+set port_registers {{^u_stream_load\.(position|address)\\?\[} s_axis_tvalid}
+set port_register_inset 10.0
 set input_valid_pattern {^u_feeder\.tile_input_valid\\?\[(\d+)}
 
 set macro_halo {1.08 0.54}
@@ -65,6 +72,8 @@ set clock_slew_limit 75.0
 # layers (flow/lbm_top/clock_rules.tcl; the floorplan document, section
 # Clock tree routing)
 set clock_slew_driver BUFx24_ASAP7_75t_L
+# drive that a slow net's driver needs behind it to be upsized
+set clock_upsize_parent 12
 set clock_rule_layers M6
 set clock_wide_width 0.16
 set clock_wide_spacing 0.072

@@ -381,7 +381,7 @@ the transport strip, where their data goes.
 =============================== ======= ==================
 Ports                           Count   y (um)
 =============================== ======= ==================
-``scan_en``, ``scan_in``,       123     4.0 to 110.0
+``scan_en``, ``scan_in``,       129     4.0 to 110.0
 ``scan_out``
 ``s_axis_*``                    259     113.0 to 182.0
 ``clk``, ``rst_n``              2       183.0 to 187.0

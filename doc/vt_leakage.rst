@@ -227,3 +227,22 @@ Setup WNS, sign-off             not run        +5.13 ps       +5.09 ps
 
 The worst endpoint was not recovered at either margin; the larger margin
 keeps 6.5 uW of the top's own leakage (the SRAMs' 4.9 mW is unchanged).
+
+Release 1.3, with the result transport stage and 82,423 counted cells, runs
+the same recovery at 18 ps. On its layout (``make vt-report`` on the ECO
+stage's and the recovered DEF, run release_1_3_signoff) it swapped 13,213
+of 17,283 candidates and kept 13,198, taking 15 back for slew:
+
+=============================== ============== ==============
+Figure                          Before         After, 18 ps
+                                recovery
+=============================== ============== ==============
+RVT                             76.5%          90.5%
+LVT                             7.9%           4.8%
+SLVT                            15.7%          4.7%
+Leakage at TT, total            151.6 uW       57.7 uW
+Setup WNS, sign-off             not run        +12.73 ps
+=============================== ============== ==============
+
+The layout came to recovery with fewer fast cells than release 1.2's
+(15.7% SLVT against 19.3%).

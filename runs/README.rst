@@ -59,4 +59,11 @@ top_clock_routing     5deccec   grt         -182.7    -24,317    +5.7    0      
 top_clock_routing     5deccec   route       -70.2     -20,401    +10.1   0         not read  not read
 top_clock_routing     bda323a   eco         +9.9      0          +7.8    0         0         not read
 release_1_2_signoff   bda323a   recover     +5.1      0          +10.0   0         0         11,659
+top_transport_stage   aeba08c   eco         -18.5     -1,534.5   -5.7    0         0         not read
+top_transport_stage   aeba08c   grt         not read  not read   not     congested not run   not read
+                                                                 read
+top_transport_stage   aeba08c   recover     +3.2      0          +8.3    0         0         not read
+top_transport_stage   aeba08c   recover     +12.7     0          -2.1    0         0         not read
+top_transport_stage   aeba08c   recover     +12.6     0          +8.5    0         0         not read
+release_1_3_signoff   74be47d   recover     +12.7     0          +9.5    0         0         11,865
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

@@ -12,21 +12,21 @@ lbm_tile,setup_slack_ns,0.011204
 lbm_tile,synth_cells,53284
 lbm_tile,timed_endpoints,38206
 lbm_tile,wire_length_um,251448
-lbm_top,bench_run_end_ns,5091
+lbm_top,bench_run_end_ns,5096
 lbm_top,bench_run_start_ns,2199
 lbm_top,bench_tiles,4
-lbm_top,bench_timestep_cycles,532
-lbm_top,cell_area_um2,11659.2
+lbm_top,bench_timestep_cycles,533
+lbm_top,cell_area_um2,11864.8
 lbm_top,core_area_um2,271260
 lbm_top,die_area_um2,273652
-lbm_top,excepted_endpoints,1254
+lbm_top,excepted_endpoints,1260
 lbm_top,exceptions,10
-lbm_top,hold_slack_ns,0.010022
+lbm_top,hold_slack_ns,0.009468
 lbm_top,max_delays_ns,5.68
 lbm_top,period_ns,0.68
-lbm_top,power_mw,578.038
-lbm_top,setup_slack_ns,0.005127
-lbm_top,synth_cells,43367
-lbm_top,timed_endpoints,78752
-lbm_top,timestep_fill_cycles,20
-lbm_top,wire_length_um,2.35579e+06
+lbm_top,power_mw,578.578
+lbm_top,setup_slack_ns,0.01273
+lbm_top,synth_cells,45997
+lbm_top,timed_endpoints,83626
+lbm_top,timestep_fill_cycles,21
+lbm_top,wire_length_um,2.26354e+06

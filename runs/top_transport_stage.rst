@@ -12,7 +12,8 @@ the ECO stage, which the new layout drove into a cascade.
 
 Every run starts from the RTL of commit aeba08c (the stage, the
 controller's one-cycle shift and 19 ``clk`` chains) with the tile's views
-of release 1.2, unchanged. Slack is the layout tool's own reading at the
+of release 1.2, unchanged. Runs A to F were uncommitted changes on that
+commit; run G is commit 74be47d. Slack is the layout tool's own reading at the
 end of a stage (func, SS) unless it says "sign-off", which is
 ``signoff run signoff/lbm_top.toml --only parasitics,slack`` on the
 recovered database. Hop lengths are Manhattan distances between the
@@ -131,9 +132,19 @@ D       145 WT        -0.5      -0.3 /     +3.2       +8.3     0
         halfway                 +9.1
 E       D, counters   +5.5      +8.2 /     +12.7      -2.1     1 (82.6)
         at the port             +1.8
-F       E, slew       FILL      FILL       FILL       FILL     FILL
-        repair first
+F       E, slew       +5.5      +11.6 /    +12.6      +8.5     0 (report:
+        repair first            +12.7                          skew 66.9)
+G       F, splits     +5.5      +10.6 /    +12.7      +9.5     0 (report:
+        behind weak             +12.7                          34 of 34)
+        buffers
 ======= ============= ========= ========== ========== ======== ==========
+
+Run G is commit 74be47d, and its row comes from ``make signoff`` at that
+commit in a fresh clone (run ``release_1_3_signoff``), which reproduced the
+trial of the same ECO stage on run F's database. The trial's clock report
+on the ECO database had put one SRAM 2.1 ps after the mean flop arrival at
+FF; on the recovered layout that SRAM leads by 8.3 ps and all 34 items of
+the clock plan pass (skew 51.3 ps, slew 72.0 ps at the worst pin).
 
 Not done
 --------

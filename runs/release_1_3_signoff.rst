@@ -45,6 +45,20 @@ check's draw left the four survivors of release 1.2 (a Booth digit term,
 a tile clock gate's test enable, a pair's low-bank unload term and a pair's
 buffer select), 27 of 30 and 16 of 17 caught.
 
+``signoff run --release`` then ran at each level on the same build:
+
+==================== ============================= =============================
+Level                ``make signoff``              ``signoff run --release``
+==================== ============================= =============================
+lbm_tile             SIGNOFF PASS, 26 checks       SIGNOFF PASS, 27 checks
+lbm_top              SIGNOFF PASS, 28 checks       SIGNOFF PASS, 29 checks
+==================== ============================= =============================
+
+The release run of the top ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lbm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
 Figures
 -------
 

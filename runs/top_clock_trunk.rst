@@ -1,0 +1,180 @@
+Top: a clock trunk to shorten the tree
+======================================
+
+The top's tree is 12 to 13 buffers deep, with 440 to 500 ps of insertion at
+SS, and the long path classes part from each other after its second or third
+level (runs/top_margin.rst). The 5% derate then prices the unshared 300 ps or
+more on each side. This record tries a trunk of large buffers that would make
+the tree shallower and its long paths part later. None of the trials was
+adopted: the flow is unchanged by it.
+
+Every trial starts from the placement of the release 1.3 build (commit
+74be47d, ``3_place``), runs the clock tree stage's script with one change
+and is timed on the stage's result by the layout tool at SS, in the flow
+mode, on the placement estimate with clock wires priced on M5, as the stage
+itself times them. The insertion is that of the 16,713 flip-flops' clock
+pins (the tiles' and SRAMs' pins left out), at SS and, from a second run on
+the same database with the FF libraries alone, at FF.
+
+Trials
+------
+
+====== ================================================================
+Trial  Change to the clock tree stage
+====== ================================================================
+base   none (the release's stage, run again)
+trunk  a trunk to the four tiles' clock pins, built before the tree: a
+       BUFx24 12 um from the clock port, a BUFx24 over the middle of the
+       tile row (y = 171.7 um, 8 um above the tile pins) and one BUFx24
+       for each pair of tiles, on nets with a 0.16 um rule on M6 and held
+       to M6 and M7; the tree builder then builds the rest from the port
+big    the tree builder's root buffer BUFx24 and its list with BUFx16f and
+       BUFx24 added to BUFx4, BUFx8 and BUFx12f
+both   trunk and big together
+tap    every flip-flop and SRAM clock pin behind one BUFx24 at the port,
+       and the tree built on that net alone: shows the depth that the
+       flip-flops need without the tiles (not a usable tree, since the
+       tile pins hang unbuffered on the port)
+====== ================================================================
+
+================ ======= ===================== ===================== =============
+Trial            Tree    Flip-flop insertion   Flip-flop insertion   Tile clock
+                 depth   SS, ps (min/mean/max) FF, ps (min/mean/max) pins SS, ps
+================ ======= ===================== ===================== =============
+base             13      451.0 / 467.2 / 497.0 274.4 / 288.0 / 316.2 250.6, 251.5
+trunk            13      462.9 / 486.5 / 511.7 288.5 / 299.8 / 320.5 261.2, 260.3
+big              11      447.7 / 459.7 / 494.6 280.3 / 293.0 / 327.0 221.1, 245.9
+both             13      468.4 / 489.3 / 535.2 294.5 / 309.9 / 358.7 271.8, 271.0
+tap              13      tree from the tap: 329.7 to 438.5 ps (builder's report)
+================ ======= ===================== ===================== =============
+
+The tile clock pins are those of tiles 0 and 3.
+
+Derate cost of each path class, in ps, on that class's worst path at the end
+of the stage: the launch clock's late derate and the capture clock's early
+derate less the pessimism removed on the common part,
+L x 0.05/1.05 + C x 0.05/0.95 - CRPR, with L and C the derated arrivals at
+the launch and capture clock pins as reported. A path from an input port is
+launched at the mean arrival through a reference register's clock pin, and
+no pessimism is removed between that pin and the capture register.
+
+============================== ====== ====== ====== ======
+Class (runs/top_margin.rst)    base   trunk  big    both
+============================== ====== ====== ====== ======
+tile results to W1             27.2   32.0   25.8   14.2
+controller to the tiles        17.2   30.0   15.8   29.6
+(``coef``)
+bank reads R0 to R1            27.4   32.6   27.1   26.2
+unload gather                  -9.8   45.3   42.6   13.3
+load port (``s_axis_tvalid``)  43.4   45.2   42.6   45.5
+controller requests to pairs   27.3   32.8   26.0   28.6
+============================== ====== ====== ====== ======
+
+The unload gather's worst path changes from trial to trial; in the base
+stage it is a path whose launch and capture share their leaf's branch.
+
+Cause
+-----
+
+The tiles do not hold the top's insertion up. The tree builder reaches a
+tile's clock pin in 251 ps, and the tile's own tree adds 215 to 247 ps (its
+SS view's clock tree path), which puts the tiles' flip-flops at about the
+top flip-flops' 467 ps. Without the tiles, the flip-flops alone take 330 to
+439 ps below their own root (tap), so the depth is the flip-flops' own: 837
+leaf buffers over 480 by 370 um, reached through repeaters about every
+100 um. The trunk does not reach the tiles sooner (260 ps against 251),
+because the stage prices its nets at M5's 19 ohm/um, as every clock wire,
+while only the 0.16 um rule would make them faster; a 236 um trunk net then
+reads 126 ps. The tree builder balances against those priced delays, so a
+trunk that routes faster than its estimate would bring the tiles early after
+routing, and the skew would have to be repaired on the routed database,
+which is the clock change in the ECO stage that the plan aims to avoid.
+Larger buffers (big) take two levels off the depth and 7.5 ps off the mean
+insertion, and change no class's derate cost by more than 1.6 ps; with the
+trunk (both) the result-to-W1 class shares more of the tree, but the
+insertion and the other classes' costs rise.
+
+What it would take: a clock wire estimate that knows each net's rule, or a
+trunk whose delays are set from an extraction of its routed nets before the
+tree below it is built; or a shallower tree inside the tile, which is signed
+off and would have to be closed again. None was tried here.
+
+The slew repair at the clock tree stage
+---------------------------------------
+
+The ECO stage of release 1.3 changes three clock nets: it splits
+``clknet_8_7_0_clk`` and ``clknet_9_16_0_clk``, gives
+``clknet_9_30_0_clk`` a BUFx24 and then splits it, and gives the BUFx4
+above the first a BUFx12f. The same three nets are the slowest of the tree
+already at the clock tree stage, on the placement estimate:
+
+==================== ============ ============ ============ ===============
+Net                  Clock tree   Global route Routed       ECO stage
+                     stage (est.) (estimate)   (extracted)  (extracted)
+==================== ============ ============ ============ ===============
+``clknet_9_30_0_clk`` 100.4       107.2        94.7         97.5
+``clknet_8_7_0_clk``  84.3        89.6         78.4         80.7
+``clknet_9_16_0_clk`` 75.9        88.8         77.2         77.8
+==================== ============ ============ ============ ===============
+
+Slew in ps at the worst pin, SS; the release 1.3 build's stage logs and
+databases. The route stage routed them again without the tree's wider
+spacing, which left them over the 75 ps limit.
+
+Two trials repaired them at the clock tree stage instead, on the placement
+estimate, against 72 ps:
+
+* Every slow net split in two. The copy of each driver hangs a branch on the
+  net above it, which then slowed in turn: three rounds split the tree up to
+  ``clknet_1_0_0_clk`` (155.7 ps) and the mean insertion rose from 467 to
+  511 ps. Dropped.
+* The ECO stage's own rules (a weak driver takes BUFx12f, a net behind a
+  weak buffer is split, any other takes BUFx24, and a net still slow is
+  split), with and without the wide rule on the upsized net. Each gave the
+  same tree as the ECO stage (two splits, BUFx24 and then a split, one BUFx4
+  made BUFx12f), but the stage's timing repair then ran on another tree,
+  and the global route stage ended congested both times (498 and 1,430
+  edges over capacity, nearly all in the closed margin under the tile row,
+  where nets from the tile channels to the strip detoured). The stage's own
+  report warns that the west of the core is near its capacity (2,697 nets
+  across 2,874 tracks) and that a small change can decide the route.
+  Dropped.
+
+The repair therefore runs on the route stage's extraction, ahead of that
+stage's timing repair, with the ECO stage's procedure; the global route and
+detailed route are those of release 1.3.
+
+Result of the route stage's repair
+----------------------------------
+
+The top's layout run again from the floorplan with the repair in the route
+stage (the flow otherwise that of 74be47d). The route stage made the same
+changes that the ECO stage made before: ``clknet_8_7_0_clk`` and
+``clknet_9_16_0_clk`` split (behind a BUFx4), ``clkbuf_9_30_0_clk``
+BUFx24 and then its net split (82.6 ps with the wide rule), and
+``clkbuf_7_5_0_clk`` BUFx4 made BUFx12f (110.1 ps after the split below
+it); it ended with no clock net over 75 ps and no rule check marker. Both of
+the ECO stage's slew checks then found no net over the limit and changed
+nothing: the ECO stage changes no clock net.
+
+===================================== ================ ================
+Figure                                release 1.3      repair in route
+                                      (74be47d)        stage
+===================================== ================ ================
+ECO stage, worst setup (its own       +10.58           +10.18
+extraction), ps
+sign-off setup, SS, ps                +12.73           +12.94
+sign-off hold, FF, ps                 +9.47            +9.46
+clock skew SS / FF, ps                51.3 / 28.1      51.6 / 28.1
+worst clock slew, ps                  72.0             72.0
+mean insertion SS / FF, ps            441.0 / 272.6    441.0 / 272.6
+SRAM lead SS / FF, ps                 21.4-46.0 /      21.6-46.0 /
+                                      8.3-29.8         8.2-29.8
+port registers from the mean, ps      12.1             12.9
+clock nets changed in the ECO stage   5                0
+===================================== ================ ================
+
+The sign-off figures are from ``signoff run --only parasitics,slack`` on
+this build; the clock figures from the project's clock tree report (34 of 34
+checks pass). The whole sign-off of the release that carries this change is
+in runs/release_1_4_signoff.rst.

@@ -344,11 +344,13 @@ wide rule lowers r, by nearly four, and it carries a net of few loads about
 a third further than the minimum width.
 
 The flow therefore keeps the tree that the builder balanced, with its own
-rule on the upper half of its levels. The route stage routes a net whose
-slew passes 75 ps again without that rule, as before. The ECO stage repairs
-the nets still over 75 ps before its last timing repair, so that the repair
-sees their new delays, and checks them again at its end
-(``flow/lbm_top/clock_rules.tcl``). Such a net gets the strongest clock
+rule on the upper half of its levels. The route stage repairs every net
+whose extracted slew passes 75 ps, ahead of its own timing repair, so that
+the repair sees the new delays; the ECO stage checks the tree again before
+its last timing repair and at its end, and changes a net only where one is
+still over the limit (``flow/lbm_top/clock_rules.tcl``). Until release 1.3
+the route stage routed such nets again without the tree's rule, which left
+them slow, and the ECO stage made the repair (run ``top_clock_trunk``). Such a net gets the strongest clock
 buffer (BUFx24) as its driver, centred on its loads, which lowers the
 driver's term, and the wide rule on M6, which lowers the wire's, and is
 routed again on M6 and M7 alone. A net that the rule made slower gets its
@@ -365,9 +367,9 @@ which sign-off's routing check failed and which the kit's M7, which takes
 rectangles only, allows no patch for. Each such net costs five tracks of M6
 along its M6 runs; on the release layout two nets took it, the root net
 (117 um of wire, 100 um of it on M6) and one upper net (172 um, 59 um on
-M6). Giving the rule in the route stage
-instead changed what the route stage's repair reached (-102 ps against -22
-ps), and giving every upper net a rule of the table when the tree is built
+M6). Giving the rule alone in the route stage, before drivers were
+upsized, centred and split as above, changed
+what the route stage's repair reached (-102 ps against -22 ps), and giving every upper net a rule of the table when the tree is built
 changed the branches' delays after the builder had balanced them, so that
 setup missed by about 100 ps after routing (run ``top_clock_routing``).
 

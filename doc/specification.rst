@@ -425,9 +425,12 @@ about 750 um away, through about 12 buffer levels, which sets its insertion
 delay. The tree builder takes the tiles' insertion delay from their timing
 views. It balances an SRAM clock pin with the flip-flops, so the clock tree
 stage feeds the leaf buffer of each SRAM that is less than 15 ps ahead of
-the mean flip-flop arrival from one level higher. The route stage routes
-again, without the tree's wider spacing, every clock net whose extracted
-slew passes 75 ps at a pin.
+the mean flip-flop arrival from one level higher. The route stage repairs
+every clock net whose extracted slew passes 75 ps at a pin, ahead of its
+timing repair: a stronger or centred driver, a 0.16 um rule on M6 with the
+net held to M6 and M7, or the net's loads split between its driver and a
+copy of it. The ECO stage checks the slew again before and after its last
+repair and changes a clock net only where one is over that limit.
 Hold is repaired after the tree at SS and FF together, and again on the
 extracted wires after routing. The project's clock tree report measures
 every row of the table on a level's final layout at SS and FF in both modes

@@ -11,6 +11,7 @@ set scan_reset_edges {}
 set signal_wire_layers {}
 set max_wire_length 0
 set keep_port_buffers 0
+set eco_setup_margin 0.0
 source flow/$level/settings.tcl
 set_thread_count $::env(THREADS)
 

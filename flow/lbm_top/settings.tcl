@@ -84,6 +84,10 @@ set clock_leaf_layers M4-M7
 set clock_route_seeds 16
 set clock_slew_slack 2.0
 
+# setup slack that the ECO stage's last repair aims at beyond its reading of
+# sign-off, in ps
+set eco_setup_margin 5.0
+
 # recovery holds slew to 300 ps, as the ECO stage's second pass does
 set recover_max_transition 300
 

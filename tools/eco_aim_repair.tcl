@@ -5,12 +5,15 @@
 # sign-off (runs/top_signoff_3.rst). Late data are read 3% slower, without
 # crosstalk, which sign-off does not count, and slew is held to 300 ps
 # against the libraries' 320 ps.
+# Without a margin the repair stopped where the aim read zero, which left the
+# coefficient paths to tile 3 at +12.9 ps at sign-off. With $eco_setup_margin
+# (5 ps at the top) they ended at +25.2 ps, still the worst, for no more area.
 set_opt_config -area_per_period 20
 set_signoff_aim -share 1.03 -coupling 1 -stacks 0 -early 1 -ports 0
 set_max_transition 300 [current_design]
 report_worst_slack -max
 report_tns
-repair_routed_timing -all_gains -more_rounds -hold_margin $hold_margin \
+repair_routed_timing -all_gains -more_rounds -setup_margin $eco_setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 # the router's rules checked on the repaired routing

@@ -246,12 +246,17 @@ still lands one edge before the next timestep samples address 255.
      - low
      - None in the design: the register is reset with the core, and the core
        reset lasts about 59 cycles, longer than the tile reset's one-cycle
-       lag. The case stays untested, because the testbench is locked.
-     - not covered
+       lag. The locked testbench does not run the case. The directed run
+       ``reset-late-lbm_top`` resets the core at each of the last 13 edges
+       of a timestep and in its middle, and passes (Verification of the
+       layout, section Directed top runs).
+     - covered outside sign-off
    * - T-4
      - The signed-off configuration has four tiles, so no sign-off run
        builds the eight-tile write timing.
      - low
-     - None. The top testbench passed with ``N_TILES`` = 8 on a copy of the
-       RTL (timestep 277 cycles), outside sign-off.
-     - not covered by sign-off
+     - None. The directed run ``eight-tiles-lbm_top`` runs every top
+       testbench run and the late-reset run on the RTL with ``N_TILES`` = 8
+       set by ``defparam``, and passes (timestep 277 cycles), outside
+       sign-off.
+     - covered outside sign-off

@@ -340,3 +340,122 @@ Run                                             Result
 Not checked: the top's routed layout, and so its tree on extracted wires,
 which was still being routed, and the insertion delay at FF, which the plan
 does not bound.
+
+Directed top runs
+-----------------
+
+Two directed runs of the top stand beside the sign-off benches. Both
+simulate the RTL in four states with the SRAM model and the kit's cell
+models, as the four-state check does, and fail unless their pass line is
+printed.
+
+======================= ============================================== ========
+Target                  Run                                            Run time
+======================= ============================================== ========
+``reset-late-lbm_top``  ``tests/reset/lbm_top_reset_tb.sv``, 28 core   5 s
+                        resets late in a timestep
+``eight-tiles-lbm_top`` every run of the top testbench and the         13 s
+                        late-reset bench with ``N_TILES`` = 8
+======================= ============================================== ========
+
+The late-reset bench finds the end of a timestep from the ports. Runs of
+one and of two timesteps set the length of the window in which
+``s_axis_tready`` is low, and their difference is the timestep. The edge
+that closes the window of a one-timestep run comes one edge after the last
+write of that timestep, and the first timestep of a two-timestep run ends at
+the same edge. Each case makes buffer A
+current, starts a run and holds ``rst_n`` low for 40 ns so that the reset
+acts at one of the last 13 edges of the first timestep, or in its middle.
+These edges hold the delayed valid bit of tile 0's last result, the last
+write request, the buffer swap, the launch of the next timestep and the
+last SRAM write. After the reset exactly one of ``done`` and ``dropped``
+must be set and STATUS must show buffer A. A run from the kept buffer, and
+then a fresh load and run, must both unload the reference result exactly,
+in the same number of cycles as before the reset. The ports are checked in
+every cycle as in the top testbench. The top testbench's
+``FIGURE timestep_cycles`` counts one edge more than this difference (533
+with four tiles, 277 with eight).
+
+The eight-tile run leaves the top testbench unchanged and sets
+``N_TILES`` through ``defparam`` in a wrapper. Every run must print
+``FIGURE tiles 8``, so an override that does not take fails. Verilator
+refuses a ``defparam`` path of more than one level, so this run is made in
+the project's simulator only.
+
+======================= ============================================================
+Run                     Result on the RTL of commit 3796da0
+======================= ============================================================
+late reset, four tiles  pass, timestep 532 cycles (windows of 536 and 1,068), 28
+                        cases dropped
+eight tiles             pass, all eight top runs, ``FIGURE timestep_cycles`` 277;
+                        late reset pass, timestep 276 cycles, 28 cases dropped
+======================= ============================================================
+
+The late-reset bench was seen to fail on a copy of the RTL whose timestep
+controller keeps ``launch`` through the core reset. Only the reset at the
+third edge from the end of an intermediate timestep finds it, and every run
+of the top testbench passes on that copy::
+
+    reset-late: first of two timesteps, end - 3, reset at edge 533 of the run: dropped, 8 errors
+    reset-late: fail, 8 errors, first: first of two timesteps, end - 3 run from the kept buffer: STATUS 0000000e, expected 00000006
+
+A copy in which the delayed valid bit has no reset at all passes. That bit
+follows tile 0's ``f_out_valid``, which the tile's reset clears one edge
+after the core's, and the 40 ns reset holds the result count at 0 for the
+remaining 57 edges.
+
+Mutant tests
+------------
+
+Two directed testbenches in ``tests/mutants`` catch the survivors of the
+sign-off mutant check that show at the ports of their own module. ``make
+mutant-tests`` runs each on the RTL in the four-state simulator, with the
+cell models and the SRAM model, and fails unless the testbench prints
+``mutant-tests: <name> pass``. ``MUTANT_RTL`` names another RTL folder, such
+as a copy that holds one mutant, and its logs then go to a folder of their
+own under ``build/checks/mutants``. Each testbench runs in under a second.
+
+======================== ========= =============================================
+Testbench                Ports     Checks
+======================== ========= =============================================
+``lbm_tile_gate_hold``   tile      one site held by a closed gate at every depth
+                                   of the pipeline, then two bursts of ten sites,
+                                   with ``f_out_valid`` and ``f_out`` unchanged
+                                   at every closed edge, and every result exact
+                                   and ``L`` enabled edges after its site
+``lbm_bank_pair_tags``   bank pair words written into the buffer that is not
+                                   current and read after it has become current,
+                                   in both buffers, with their low and high tags,
+                                   and no tag while the unload position rests on
+                                   the pair without a read
+======================== ========= =============================================
+
+===================================================== ===========================
+Mutant                                                Outcome
+===================================================== ===========================
+Booth digit term stuck at 0, tile 1                   equivalent
+test pin stuck at 1, clock gate of tile 1             ``lbm_tile_gate_hold``
+                                                      fails, no effect at the
+                                                      top's ports
+``unload_valid_a1`` stuck at 1 in the low tag, pair 0 ``lbm_bank_pair_tags``
+                                                      fails, no effect at the
+                                                      top's ports
+``current_a1`` inverted, pair 9                       equivalent
+===================================================== ===========================
+
+The Booth term decides whether a digit of bits 111 is coded as zero or as a
+negated zero. A negated zero row holds all ones with its sign bit inverted,
+and the offset row adds one at the row's lowest bit, so the row is worth
+2^20 4^k, as a zero row is, whatever the multiplicand. Every product is
+therefore unchanged. A simulation of ``lbm_tile_product`` at the tile's
+widths, driven by both encoders over all 2^20 values of jz, found the digits
+different in 2,741,048 of 4,194,304 cases and no product different.
+
+With its test pin stuck at 1 the tile's gate never closes. At the top,
+``clk_en`` is low only while the tile holds no site and ``f_in_valid`` is
+low, so the open gate moves no valid bit and changes no written result.
+
+A side-by-side simulation of the top and of a copy with each mutant, through
+a load, a run of two timesteps and three unloads under back-pressure,
+showed no difference at any port. With the low tag stuck in every pair,
+only ``m_axis_tdata`` differed, and only while ``m_axis_tvalid`` was low.

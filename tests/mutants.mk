@@ -1,0 +1,19 @@
+# directed tests for the mutants that the benches leave alive
+
+# MUTANT_RTL names another RTL folder, such as a copy that holds one mutant,
+# and its logs then go to a folder of their own
+MUTANT_RTL ?= rtl
+MUTANT_NAME = $(notdir $(patsubst %/rtl,%,$(abspath $(MUTANT_RTL))))
+MUTANT_LOGS ?= build/checks/mutants$(if $(filter rtl,$(MUTANT_RTL)),,/$(MUTANT_NAME))
+MUTANT_TESTS ?= $(patsubst tests/mutants/%_tb.sv,%,$(wildcard tests/mutants/*_tb.sv))
+
+TEST_TARGETS += mutant-tests
+
+.PHONY: mutant-tests
+mutant-tests: $(addprefix mutant-test-,$(MUTANT_TESTS))
+	@echo "mutant tests passed on $(MUTANT_RTL): $(MUTANT_TESTS)"
+
+mutant-test-%: $(CELL_MODELS)
+	mkdir -p $(MUTANT_LOGS)
+	$(call simulate,$*_tb,$(CELL_MODELS) $(SRAM_MODEL),$(wildcard $(MUTANT_RTL)/*.sv) tests/mutants/$*_tb.sv,,$(MUTANT_LOGS)/$*.log)
+	grep '^mutant-tests: $* pass$$' $(MUTANT_LOGS)/$*.log

@@ -450,6 +450,12 @@ and the offset row adds one at the row's lowest bit, so the row is worth
 therefore unchanged. A simulation of ``lbm_tile_product`` at the tile's
 widths, driven by both encoders over all 2^20 values of jz, found the digits
 different in 2,741,048 of 4,194,304 cases and no product different.
+``make mutant-equivalence`` repeats that simulation
+(``tests/mutants/equivalence``) with jx at its two extremes and two random
+values, and fails unless no product differs and every product equals
+RNE(jx jz, 14) modulo 2^24. It was seen to fail on an encoder whose
+term was changed to ``~(bits[1] | bits[0])`` instead (3,958,104 of
+4,194,304 products different).
 
 With its test pin stuck at 1 the tile's gate never closes. At the top,
 ``clk_en`` is low only while the tile holds no site and ``f_in_valid`` is

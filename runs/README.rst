@@ -66,4 +66,15 @@ top_transport_stage   aeba08c   recover     +3.2      0          +8.3    0      
 top_transport_stage   aeba08c   recover     +12.7     0          -2.1    0         0         not read
 top_transport_stage   aeba08c   recover     +12.6     0          +8.5    0         0         not read
 release_1_3_signoff   74be47d   recover     +12.7     0          +9.5    0         0         11,865
+top_clock_trunk       74be47d   cts         +11.1     0          not     not run   not run   not read
+                                                                 read
+top_clock_trunk       74be47d   cts         +25.4     0          not     not run   not run   not read
+                                                                 read
+top_clock_trunk       74be47d   grt         not read  not read   not     congested not run   not read
+                                                                 read
+top_clock_trunk       74be47d   grt         not read  not read   not     congested not run   not read
+                                                                 read
+top_clock_trunk       3796da0   recover     +12.9     0          +9.5    0         0         not read
+top_eco_margin        7c4c3f5   recover     +25.2     0          +9.6    0         0         not read
+release_1_4_signoff   ced9530   recover     +25.2     0          +9.6    0         0         11,864
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

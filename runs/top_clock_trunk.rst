@@ -45,7 +45,8 @@ base             13      451.0 / 467.2 / 497.0 274.4 / 288.0 / 316.2 250.6, 251.
 trunk            13      462.9 / 486.5 / 511.7 288.5 / 299.8 / 320.5 261.2, 260.3
 big              11      447.7 / 459.7 / 494.6 280.3 / 293.0 / 327.0 221.1, 245.9
 both             13      468.4 / 489.3 / 535.2 294.5 / 309.9 / 358.7 271.8, 271.0
-tap              13      tree from the tap: 329.7 to 438.5 ps (builder's report)
+tap              13      329.7 to 438.5 below   not measured          not used
+                         the tap (builder)
 ================ ======= ===================== ===================== =============
 
 The tile clock pins are those of tiles 0 and 3.
@@ -108,14 +109,14 @@ The ECO stage of release 1.3 changes three clock nets: it splits
 above the first a BUFx12f. The same three nets are the slowest of the tree
 already at the clock tree stage, on the placement estimate:
 
-==================== ============ ============ ============ ===============
-Net                  Clock tree   Global route Routed       ECO stage
-                     stage (est.) (estimate)   (extracted)  (extracted)
-==================== ============ ============ ============ ===============
-``clknet_9_30_0_clk`` 100.4       107.2        94.7         97.5
-``clknet_8_7_0_clk``  84.3        89.6         78.4         80.7
-``clknet_9_16_0_clk`` 75.9        88.8         77.2         77.8
-==================== ============ ============ ============ ===============
+===================== ============ ============ ============ ============
+Net                   Clock tree   Global route Routed       ECO stage
+                      stage (est.) (estimate)   (extracted)  (extracted)
+===================== ============ ============ ============ ============
+``clknet_9_30_0_clk`` 100.4        107.2        94.7         97.5
+``clknet_8_7_0_clk``  84.3         89.6         78.4         80.7
+``clknet_9_16_0_clk`` 75.9         88.8         77.2         77.8
+===================== ============ ============ ============ ============
 
 Slew in ps at the worst pin, SS; the release 1.3 build's stage logs and
 databases. The route stage routed them again without the tree's wider

@@ -246,3 +246,24 @@ Setup WNS, sign-off             not run        +12.73 ps
 
 The layout came to recovery with fewer fast cells than release 1.2's
 (15.7% SLVT against 19.3%).
+
+In release 1.4 the ECO stage's last repair aims 5 ps beyond its reading of
+sign-off, so the layout comes to recovery with every class of path at
++30 ps or more in the stage's timer. Recovery lowers no endpoint below the
+design's incoming worst slack, so it swapped 12,552 of 17,292 candidates
+and kept 12,542, taking 10 back for slew (``make vt-report`` on the ECO
+stage's and the recovered DEF, run release_1_4_signoff):
+
+=============================== ============== ==============
+Figure                          Before         After, 18 ps
+                                recovery
+=============================== ============== ==============
+RVT                             76.4%          89.6%
+LVT                             7.9%           5.1%
+SLVT                            15.7%          5.3%
+Leakage at TT, total            152.4 uW       64.6 uW
+Setup WNS, sign-off             not run        +25.15 ps
+=============================== ============== ==============
+
+The extra margin keeps 6.9 uW more of the top's own leakage than release
+1.3 (64.6 against 57.7 uW); the SRAMs' 4.9 mW is unchanged.

@@ -461,6 +461,15 @@ With its test pin stuck at 1 the tile's gate never closes. At the top,
 ``clk_en`` is low only while the tile holds no site and ``f_in_valid`` is
 low, so the open gate moves no valid bit and changes no written result.
 
+With ``current_a1`` inverted, each bank of the pair takes at every edge the
+enable, address, write data and write select that the other bank takes in
+the original, and the read select picks the other bank's output. The
+mutant is therefore the original pair with its two SRAM instances
+exchanged, and it can differ only in the SRAMs' power-up contents, which
+the interface leaves undefined. A 200,000-cycle random simulation of the
+pair, with the two banks preloaded crosswise, showed no difference; it was
+run outside the repository.
+
 A side-by-side simulation of the top and of a copy with each mutant, through
 a load, a run of two timesteps and three unloads under back-pressure,
 showed no difference at any port. With the low tag stuck in every pair,

@@ -100,6 +100,84 @@ trunk whose delays are set from an extraction of its routed nets before the
 tree below it is built; or a shallower tree inside the tile, which is signed
 off and would have to be closed again. None was tried here.
 
+A trunk to taps in every region
+-------------------------------
+
+A second form of the trunk feeds every clock sink, not only the tiles: the
+16,755 sinks (flip-flops, SRAMs, tiles and the clock gates' inputs) are
+grouped by their places into k taps (k-means on the placed pins), the taps
+into branches the same way, and a BUFx24 root beside the port drives a
+BUFx24 at the sinks' centre (201, 225 um), which drives one BUFx24 for each
+branch, which drives the BUFx24 taps. Every sink is moved onto its nearest
+tap's net, and the tree builder builds the rest below the taps. The trunk's
+nets carry a 0.16 um rule on M6, are held to M6 and M7 and are kept out of
+the builder's hands. Each trial starts from the release 1.4 placement (commit
+ced9530) and is timed as above, but with M6 priced at 2.4 ohm/um and
+0.22 fF/um, the width's share of the layer's own values, so that the trunk's
+east to west runs are not priced at the minimum width; this favours the
+trunk, since the extraction gives the routed wide rule 5.9 ohm/um and
+0.246 fF/um (the floorplan document, section Clock tree routing). Its north
+to south runs stay on M7 at the minimum width, where the wide rule is not
+used (same section). The base is the release's own tree, timed the same way.
+
+============= ============= ================ ===================== ==========
+Trial         Taps,         Tap outputs, ps  Flip-flop insertion   Worst
+              branches      (first / last)   SS, ps (min/mean/max) slack, ps
+============= ============= ================ ===================== ==========
+base          none          none             440.3 / 461.2 / 489.7 0.0
+t8            8, 2          270.1 / 309.4    419.2 / 462.3 / 501.8 -8.7
+t16           16, 4         259.0 / 361.5    347.8 / 436.9 / 530.8 -85.2
+t16, repaired 16, 4         258.8 / 359.7    361.6 / 442.9 / 529.8 -85.4
+t32           32, 8         304.0 / 535.9    357.8 / 431.1 / 585.8 -150.4
+t64           64, 8         340.4 / 516.8    381.0 / 415.2 / 562.9 -77.6
+============= ============= ================ ===================== ==========
+
+The worst slack is that of the stage's result before its timing repair.
+"t16, repaired" ran the layout tool's tree balancing (``repair_clock_tree
+-no_timing -max_skew 60``) after the builder; the skew that it reported
+stayed at 218 ps.
+
+================== ====== ====== ====== ====== ====== ======
+Derate cost, ps    base   t8     t16    t16,   t32    t64
+                                        rep.
+================== ====== ====== ====== ====== ====== ======
+tile results to W1 28.4   26.0   21.4   22.5   26.4   26.2
+controller to the  17.7   18.4   18.6   20.3   19.5   22.3
+tiles (``coef``)
+bank reads R0 to   27.9   26.6   26.2   26.2   25.8   24.3
+R1
+unload gather      -8.2   43.7   26.6   13.3   25.7   24.8
+load port          42.9   43.5   39.7   39.7   37.4   38.2
+controller         28.9   23.4   21.0   21.6   18.8   19.1
+requests to pairs
+================== ====== ====== ====== ====== ====== ======
+
+Cause. The trunk is not faster than the builder's own tree, and nothing
+balances the taps against each other:
+
+* Each trunk level is as slow as two of the builder's. The root to centre
+  stage takes 83 to 105 ps, a branch 51 to 177 ps and a tap 41 to 195 ps,
+  since one trunk net reaches buffers 100 to 250 um apart and carries 50 to
+  250 fF, and its north to south runs are minimum-width M7 at 12.5 ohm/um
+  (21.7 ohm/um routed, with the vias). Below a tap the builder hangs its
+  leaf buffers directly on the tap's net, which makes that net long too.
+* The builder builds the tree below each tap by itself and pads none of
+  them to the others: the taps' outputs spread by 39 ps (t8) to 232 ps
+  (t32), and the flip-flops' by 83 to 228 ps, against 49 ps in the base.
+  The layout tool's tree balancing cannot move the trunk (it is kept) and
+  left the skew where it was.
+* The long classes part at the root or the centre buffer in every trial
+  (18 to 19 ps of pessimism removed, 15 ps in the base), so their derate
+  cost follows the insertion, which did not fall where the skew was held
+  (t8: mean 462.3 ps against 461.2).
+
+What it would take, beyond the earlier list: a wide rule on a north to south
+layer (M7's needs a router that leaves no gap between two runs joined by a
+jog; M5 allows 0.12 um but carries the grid's straps), and a tree builder
+that balances the taps behind a fixed trunk, or a trunk balanced by hand to
+the delay below each tap and balanced again after every change below it.
+None of this is in the flow.
+
 The slew repair at the clock tree stage
 ---------------------------------------
 

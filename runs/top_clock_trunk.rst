@@ -178,6 +178,72 @@ that balances the taps behind a fixed trunk, or a trunk balanced by hand to
 the delay below each tap and balanced again after every change below it.
 None of this is in the flow.
 
+The tree builder's tree in SLVT, with larger buffers
+----------------------------------------------------
+
+Faster cells shorten every level without a trunk. Two trials at the clock
+tree stage gave the tree builder the SLVT forms of its buffers (BUFx4,
+BUFx8 and BUFx12f; and the same with BUFx16f and BUFx24 added and a BUFx24
+root), timed as in the first table (clock wires priced on M5, release 1.4's
+placement at ced9530):
+
+================ ===================== ===================== ==============
+Trial            Flip-flop insertion   Flip-flop insertion   Tile clock
+                 SS, ps (min/mean/max) FF, ps (min/mean/max) pins SS, ps
+================ ===================== ===================== ==============
+base (LVT)       450.9 / 467.1 / 494.3 274.2 / 287.9 / 309.9 250.6 - 253.7
+SLVT             414.8 / 431.9 / 465.0 not measured          202.0 - 206.2
+SLVT, larger     401.8 / 411.6 / 444.4 267.6 / 282.1 / 310.9 190.6 - 201.9
+================ ===================== ===================== ==============
+
+================================ ====== ====== =======
+Derate cost, ps                  base   SLVT   SLVT,
+                                                larger
+================================ ====== ====== =======
+tile results to W1               27.8   26.3   23.8
+controller to the tiles          17.3   15.6   13.5
+(``coef``)
+bank reads R0 to R1              27.9   27.5   24.7
+unload gather                    43.3   40.1   38.2
+load port                        43.4   40.2   38.2
+controller requests to pairs     28.2   26.2   23.6
+================================ ====== ====== =======
+
+The larger SLVT tree took 55.5 ps off the mean insertion at SS and 3.2 to
+5.2 ps off each class's derate cost, the first trial of this record to
+lower both. It was therefore carried through the whole top flow (the
+tree's buffers, its root and the route stage's slew repair driver in SLVT;
+everything else as at ced9530), with the project's clock tree report and
+``signoff run --only parasitics,slack`` on the result:
+
+===================================== ================ ================
+Figure                                release 1.4      SLVT, larger
+                                      (ced9530)        buffers
+===================================== ================ ================
+mean insertion SS / FF, ps            441.0 / 272.6    400.3 / 274.0
+clock skew SS / FF, ps                51.6 / 28.1      45.7 / 43.2
+worst clock slew, ps                  72.0             73.6
+SRAM lead SS / FF, ps                 21.7-46.0 /      20.4-60.0 /
+                                      8.3-29.8         9.3-42.6
+port registers from the mean, ps      12.8             11.6
+hold buffers of the global route      5,322            6,488
+stage's last repair
+ECO stage at its start, worst /       -16.78 / -196.6  -15.51 / -1,369.8
+total setup on its aim, ps
+ECO stage at its end, worst setup, ps +27.00           +16.91
+sign-off setup, SS, ps                +25.15           +15.10
+sign-off hold, FF, ps                 +9.58            +0.89
+===================================== ================ ================
+
+The clock tree report passes all 34 checks on both. Not adopted: the
+tree builder balances the tree at SS, and the SLVT buffers that gain 41 ps
+of mean insertion there gain none at FF (274.0 against 272.6 ps), so the
+skew at FF rose from 28.1 to 43.2 ps. The hold repair at FF then needed
+1,166 more buffers at global route, the ECO stage began with seven times
+the failing total and ended 10 ps lower, and sign-off lost 10 ps of setup
+and 8.7 ps of hold against the derate cost's 3 to 5 ps that the shorter
+tree saved.
+
 The slew repair at the clock tree stage
 ---------------------------------------
 

@@ -77,4 +77,7 @@ top_clock_trunk       74be47d   grt         not read  not read   not     congest
 top_clock_trunk       3796da0   recover     +12.9     0          +9.5    0         0         not read
 top_eco_margin        7c4c3f5   recover     +25.2     0          +9.6    0         0         not read
 release_1_4_signoff   ced9530   recover     +25.2     0          +9.6    0         0         11,864
+top_clock_trunk       ced9530   cts         -8.7      not read   not     not run   not run   not read
+                                                                 read
+top_clock_trunk       ced9530   recover     +15.1     0          +0.9    0         0         not read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

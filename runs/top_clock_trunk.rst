@@ -11,8 +11,11 @@ adopted: the flow is unchanged by it.
 Every trial starts from the placement of the release 1.3 build (commit
 74be47d, ``3_place``), runs the clock tree stage's script with one change
 and is timed on the stage's result by the layout tool at SS, in the flow
-mode, on the placement estimate with clock wires priced on M5, as the stage
-itself times them. The insertion is that of the 16,713 flip-flops' clock
+mode, on the placement estimate, as the stage itself times it: the nets
+that reach registers and macros priced on M5 (``set_wire_rc -clock``), and
+the nets above them by M6 and M7 at those layers' minimum-width values (11.9
+and 12.5 ohm/um), which the layout tool uses for every clock net that
+reaches no register, whatever its rule. The insertion is that of the 16,713 flip-flops' clock
 pins (the tiles' and SRAMs' pins left out), at SS and, from a second run on
 the same database with the FF libraries alone, at FF.
 
@@ -84,9 +87,12 @@ top flip-flops' 467 ps. Without the tiles, the flip-flops alone take 330 to
 439 ps below their own root (tap), so the depth is the flip-flops' own: 837
 leaf buffers over 480 by 370 um, reached through repeaters about every
 100 um. The trunk does not reach the tiles sooner (260 ps against 251),
-because the stage prices its nets at M5's 19 ohm/um, as every clock wire,
-while only the 0.16 um rule would make them faster; a 236 um trunk net then
-reads 126 ps. The tree builder balances against those priced delays, so a
+because the stage prices its nets at the minimum width of M6 and M7, while
+only the 0.16 um rule would make them faster; a 236 um trunk net then reads
+126 ps. (This record first gave M5's 19 ohm/um as that price. A probe on
+the trials' databases showed the layers: new values for M6 and M7 changed
+the delays of the trunk's nets and of the tree builder's upper nets, and a
+new clock wire setting changed neither.) The tree builder balances against those priced delays, so a
 trunk that routes faster than its estimate would bring the tiles early after
 routing, and the skew would have to be repaired on the routed database,
 which is the clock change in the ECO stage that the plan aims to avoid.
@@ -184,8 +190,7 @@ The tree builder's tree in SLVT, with larger buffers
 Faster cells shorten every level without a trunk. Two trials at the clock
 tree stage gave the tree builder the SLVT forms of its buffers (BUFx4,
 BUFx8 and BUFx12f; and the same with BUFx16f and BUFx24 added and a BUFx24
-root), timed as in the first table (clock wires priced on M5, release 1.4's
-placement at ced9530):
+root), timed as in the first table (release 1.4's placement at ced9530):
 
 ================ ===================== ===================== ==============
 Trial            Flip-flop insertion   Flip-flop insertion   Tile clock
@@ -243,6 +248,24 @@ skew at FF rose from 28.1 to 43.2 ps. The hold repair at FF then needed
 the failing total and ended 10 ps lower, and sign-off lost 10 ps of setup
 and 8.7 ps of hold against the derate cost's 3 to 5 ps that the shorter
 tree saved.
+
+The slack check's lines on that build (``signoff run signoff/lbm_top.toml
+--only parasitics,slack``)::
+
+    PASS  parasitics   3 of 3 items passed, 216 s
+    PASS  slack        36 of 36 items passed, 217 s
+    setup/func/SS  0.0151 ns, g_pair[17].u_pair.read_data[71]$_DFF_P_/QN
+                   to u_feeder.tile_input[279]$_DFF_P_/D
+    hold/func/FF   0.000893 ns, u_feeder.write_data[1925]$_DFF_P_/QN
+                   to g_pair[15].u_pair.read_data[106]$_DFF_P_/SI
+    figures: period_ns=0.68 setup_slack_ns=0.0151 hold_slack_ns=0.000893
+    SIGNOFF PARTIAL lbm_top (not signed off): 2 passed
+
+.. image:: top_recover_slvt_tree.png
+   :width: 600
+
+The routed and recovered top of this trial. The layout is that of release
+1.4 but for the tree's cells and the repairs that followed them.
 
 The slew repair at the clock tree stage
 ---------------------------------------

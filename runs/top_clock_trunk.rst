@@ -161,12 +161,13 @@ requests to pairs
 Cause. The trunk is not faster than the builder's own tree, and nothing
 balances the taps against each other:
 
-* Each trunk level is as slow as two of the builder's. The root to centre
-  stage takes 83 to 105 ps, a branch 51 to 177 ps and a tap 41 to 195 ps,
-  since one trunk net reaches buffers 100 to 250 um apart and carries 50 to
-  250 fF, and its north to south runs are minimum-width M7 at 12.5 ohm/um
-  (21.7 ohm/um routed, with the vias). Below a tap the builder hangs its
-  leaf buffers directly on the tap's net, which makes that net long too.
+* Each trunk level is as slow as two of the builder's. In the paths of the
+  derate table, without the derates, the root to centre stage takes 88 to
+  100 ps, a branch 54 to 169 ps and a tap 39 to 186 ps, since one trunk net
+  reaches buffers 100 to 250 um apart and carries 50 to 250 fF, and its
+  north to south runs are minimum-width M7 at 12.5 ohm/um (21.7 ohm/um
+  routed, with the vias). In t32 the builder hung leaf buffers directly on
+  some taps' nets, which made those nets long too (``clktap_17``, 186 ps).
 * The builder builds the tree below each tap by itself and pads none of
   them to the others: the taps' outputs spread by 39 ps (t8) to 232 ps
   (t32), and the flip-flops' by 83 to 228 ps, against 49 ps in the base.

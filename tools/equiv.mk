@@ -42,3 +42,30 @@ cd $(call equiv_dir,$(1)) && { $(EQUIV) --config job.yaml > run.log 2>&1; status
   grep -v 'search is at work' run.log | tail -4 | cut -c1-400; \
   echo "$(1): equivalence exit $$status, where only 0 passes"; exit $$status; }
 endef
+
+# $(call pair_exchange,copy,folder): a generated copy of the bank pair,
+# synthesized, against the reference of the committed pair. Both sides read
+# the SRAM as its Liberty model, so the two macros are compared at their pins
+# and paired by instance name. The job takes no stage hints, because with
+# them the run took 14 s against under a second without, and their ladder
+# ended with its budget spent. The checker runs in the folder's real path,
+# and the outer timeout stops one that overruns its own budget.
+PAIR_EXCHANGE_WALL ?= 120
+pair_exchange_sources = rtl/lbm_sram.sv
+pair_exchange_options = --top lbm_bank_pair $(addprefix -G ,$(PAIR_EXCHANGE_PARAMETERS)) \
+  $(addprefix --lib ,$(call equiv_libraries,lbm_bank_pair))
+
+define pair_exchange
+rm -rf $(2) && mkdir -p $(2)/inputs
+$(SYNTH) $(pair_exchange_options) --same-polarity --period 680 --threads $(CHECK_THREADS) \
+  -o $(2)/inputs/netlist.v $(pair_exchange_sources) $(1) > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
+$(SYNTH) ref $(pair_exchange_options) --findings $(2)/inputs/findings.txt -o $(2)/inputs/reference.v \
+  $(pair_exchange_sources) rtl/lbm_bank_pair.sv > $(2)/reference.log 2>&1 \
+  || { tail -20 $(2)/reference.log; exit 1; }
+sed -e "s|@LIBRARIES@|$(call quoted_list,$(call equiv_libraries,lbm_bank_pair))|" \
+  -e "s|@THREADS@|$(CHECK_THREADS)|" -e "s|@WALL@|$(PAIR_EXCHANGE_WALL)|" tools/equiv/pair_exchange.yaml > $(2)/job.yaml
+cd "$$(realpath $(2))" && { timeout $$(( $(PAIR_EXCHANGE_WALL) + 60 )) $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep -v 'search is at work' run.log | tail -4 | cut -c1-400; \
+  echo "lbm_bank_pair: equivalence exit $$status, where only 0 passes"; exit $$status; }
+endef

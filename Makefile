@@ -220,7 +220,7 @@ ECOS ?=
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 POWER_CHECKS ?= $(if $(wildcard flow/power.mk),$(foreach level,$(LEVELS),vt-report-$(level)) flat-timing)
 SIGNOFF_STEPS = $(foreach design,$(LEVELS) $(ECOS),gds-$(design) signoff-$(design)) $(CHECK_TARGETS) \
-  $(TEST_TARGETS) clock-tree utilization $(POWER_CHECKS)
+  $(TEST_TARGETS) pair-exchange clock-tree utilization $(POWER_CHECKS)
 SIGNOFF_FLAGS ?=
 
 signoff-%:

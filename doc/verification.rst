@@ -466,9 +466,22 @@ enable, address, write data and write select that the other bank takes in
 the original, and the read select picks the other bank's output. The
 mutant is therefore the original pair with its two SRAM instances
 exchanged, and it can differ only in the SRAMs' power-up contents, which
-the interface leaves undefined. A 200,000-cycle random simulation of the
-pair, with the two banks preloaded crosswise, showed no difference; it was
-run outside the repository.
+the interface leaves undefined. ``make pair-exchange`` proves this with the
+equivalence checker. ``scripts/pair_exchange.py`` writes a copy of
+``lbm_bank_pair`` with ``current_a1`` inverted and the names of ``u_bank_a``
+and ``u_bank_b`` exchanged, so that each SRAM instance takes the other's
+connections. The copy is synthesized with pair 9's parameters and proved
+against the reference of the committed pair. The job is that of the section
+Equivalence, with ``clk`` as its one clock, no input held and no stage
+hints. Each SRAM is a macro compared at its pins, and the two are paired by
+instance name, so the proof covers every access but not the contents before
+the first write. On the RTL of commit 538bebb the copy was proved
+equivalent (exit 0, 130 outputs and 278 SRAM pins compared) in 1.2 s, of
+which the proof took 0.5 s. Any other exit fails the target, including no
+answer within the 120 s budget (``PAIR_EXCHANGE_WALL``). ``make
+pair-exchange PAIR_BANKS=kept`` inverts ``current_a1`` without exchanging
+the instances, and on that copy the target failed as it must, the checker
+finding ``read_data[101]`` different and exiting with 1 after 0.5 s.
 
 A side-by-side simulation of the top and of a copy with each mutant, through
 a load, a run of two timesteps and three unloads under back-pressure,

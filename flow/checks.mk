@@ -56,3 +56,18 @@ four-state-layout-%: build/checks/%/layout.v $$(foreach block,$$($$*_BLOCKS),bui
 # outputs left out of both
 equiv-%: build/checks/%/layout.v build/checks/%/stages/synth.v
 	$(call equiv,$*,$<)
+
+# The pair with its buffer select inverted and its two SRAM instances
+# exchanged, proved equal to the committed pair at pair 9's parameters.
+# PAIR_BANKS=kept inverts the select alone, a copy that must fail.
+PAIR_BANKS ?= exchanged
+PAIR_EXCHANGE_PARAMETERS := WRAP=0 OFFSET_Y=-1 OFFSET_Z=0
+lbm_bank_pair_MACROS := fakeram_256x128
+
+build/checks/pair_exchange/%/rtl/lbm_bank_pair.sv: rtl/lbm_bank_pair.sv scripts/pair_exchange.py
+	$(PYTHON) scripts/pair_exchange.py $(if $(filter kept,$*),--keep-banks) $< $@
+
+.PHONY: pair-exchange
+pair-exchange: build/checks/pair_exchange/$(PAIR_BANKS)/rtl/lbm_bank_pair.sv
+	$(if $(filter-out exchanged kept,$(PAIR_BANKS)),$(error PAIR_BANKS is exchanged or kept))
+	$(call pair_exchange,$<,build/checks/pair_exchange/$(PAIR_BANKS)/equiv)

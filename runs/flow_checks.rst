@@ -28,6 +28,28 @@ cells' VDD pins taken off the supply net, exited with 1::
 
   FAIL lbm_tile supply_pins: 47499 open PHY_EDGE_ROW_0_Left_595/VDD ...
 
+The channel rule of ``scripts/check_floorplan.py`` was given the top's
+placed DEF of release 1.4 (``8_recover.def``, commit ced9530, 24 um channels
+with the W0 and R1 registers) and a copy of ``signoff/pending`` without the
+``tile_channels`` line. It exited with 1::
+
+  FAIL  channel g_tile[0].u_tile to g_tile[1].u_tile: 23.982 um, 604 rows, 15824 cells, target plain and at most 12.0 um
+  FAIL  channel g_tile[1].u_tile to g_tile[2].u_tile: 23.982 um, 604 rows, 15827 cells, target plain and at most 12.0 um
+  FAIL  channel g_tile[2].u_tile to g_tile[3].u_tile: 24.030 um, 604 rows, 15766 cells, target plain and at most 12.0 um
+  lbm_top: 3 failed
+
+With the line in place, the same three channels are printed as pending and
+the check passes. A copy of that DEF with the tiles at a pitch of 93.36 um
+and the rows and cells of the channels taken out gives three plain channels
+of 11.982 um, which pass, and so does a last channel of 12.000 um. Moving
+the last tile a further 0.001 um east fails::
+
+  FAIL  channel g_tile[2].u_tile to g_tile[3].u_tile: 12.001 um, 0 rows, 0 cells, target plain and at most 12.0 um
+
+One tap cell or one row placed in a plain channel fails it in the same way.
+These copies also fail the keep-out and scan flop checks, because the moved
+tiles cover cells and the removed cells include flops.
+
 On the unbroken runs both checks pass. Not seen to fail yet: the macro check,
 which needs a level with macros, and ``check_power_grid``, which passed on the
 DEF without supply connections because it judges the grid's shapes only.

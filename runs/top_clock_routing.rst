@@ -29,7 +29,7 @@ wire with one to four loads. The route stage's step of release 1.1 had
 routed the root net again without the tree's wider spacing (94.1 to 75.9 ps),
 and the ECO stage's repair, which moves clock pins and routes again, left
 ``clknet_8_14__f_clk`` at 94.4 ps. The extraction gives these values per um
-of routed clock wire, via stacks included (route stage, laypnr's extraction,
+of routed clock wire, via stacks included (route stage, the layout tool's extraction,
 all upper nets over 20 um of each rule):
 
 =============================== ====== ========== ========== ========

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -17,11 +18,14 @@ TARGETS = {
     "lbm_top": {
         "top_layer": "M7",
         "edges": [("*", "west")],
+        "channel": 12.0,
     },
 }
 MAX_CHAIN = 1000
 MACRO_ORIENTATIONS = {"N", "FN", "S", "FS"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+ROW_HEIGHT = 0.27
+CHANNEL_KEY = "tile_channels"
 
 
 def read_settings(path):
@@ -76,6 +80,32 @@ def read_def(path):
     return die, rows, components, pins
 
 
+def def_scale(path):
+    with open(path) as lines:
+        for line in lines:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                return int(match[1])
+            if line.startswith(("COMPONENTS", "ROW")):
+                break
+    sys.exit(f"{path}: no UNITS DISTANCE MICRONS before the rows")
+
+
+def pending_keys(path):
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip()}
+
+
+def box(sizes, master, x, y, orient, scale):
+    w, h = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        w, h = h, w
+    return round(x * scale), round(y * scale), round((x + w) * scale), round((y + h) * scale)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
 def edge_of(x, y, die):
     xs = [point[0] for point in die]
     ys = [point[1] for point in die]
@@ -97,6 +127,7 @@ def main():
     parser.add_argument("--placed", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
     parser.add_argument("--settings", type=Path)
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
     targets = TARGETS[args.level]
@@ -125,7 +156,7 @@ def main():
     if "aspect" in targets:
         aspect = height / width
         expect(abs(aspect / targets["aspect"] - 1) < 0.01, f"die {width:.3f} x {height:.3f} um, height over width {aspect:.3f}, target {targets['aspect']}")
-    core = sum(count * step * 0.27 for _, _, count, step in rows)
+    core = sum(count * step * ROW_HEIGHT for _, _, count, step in rows)
     cells = sum(sizes[master][0] * sizes[master][1] for _, master, *_ in components
                 if not master.startswith("TAPCELL") and master in sizes and not master.startswith(("fakeram", "lbm_")))
     unknown = sorted({master for _, master, *_ in components if master not in sizes})
@@ -171,6 +202,46 @@ def main():
             if cx < high_x and low_x < cx + cw and cy < high_y and low_y < cy + ch:
                 intruders.append(f"{other} in the keep-out of {name}")
     expect(not intruders, f"no cell within {halo} um of a macro {intruders[:3]}")
+
+    # channels between the tiles
+    if "channel" in targets:
+        try:
+            listed = CHANNEL_KEY in pending_keys(args.pending)
+        except OSError as error:
+            listed = False
+            expect(False, f"{args.pending} cannot be read ({error.strerror})")
+        scale = def_scale(args.placed)
+        digits = math.ceil(math.log10(scale))
+        limit = targets["channel"]
+        master = settings.get("tile_master")
+        tiles = [c for c in components if c[1] == master]
+        placed = sorted((c for c in tiles if c[2] is not None), key=lambda c: c[2])
+        expect(master in sizes and len(placed) == len(tiles) > 1, f"{len(placed)} of {len(tiles)} tiles ({master}) placed, with a size")
+        unknown = sorted({cell for _, cell, x, *_ in components if x is not None and cell not in sizes})
+        expect(not unknown, f"every placed cell has a size ({len(unknown)} unknown: {unknown[:3]})")
+        if master in sizes:
+            row_boxes = [(round(x * scale), round(y * scale), round((x + count * step) * scale), round((y + ROW_HEIGHT) * scale))
+                         for x, y, count, step in rows]
+            cell_boxes = [box(sizes, cell, x, y, orient, scale) for _, cell, x, y, orient in components
+                          if x is not None and cell != master and cell in sizes]
+            held = 0
+            for west, east in zip(placed, placed[1:]):
+                west_box = box(sizes, *west[1:], scale)
+                east_box = box(sizes, *east[1:], scale)
+                area = (west_box[2], min(west_box[1], east_box[1]), east_box[0], max(west_box[3], east_box[3]))
+                width = area[2] - area[0]
+                in_rows = sum(1 for row in row_boxes if overlaps(row, area))
+                in_cells = sum(1 for cell in cell_boxes if overlaps(cell, area))
+                plain = 0 <= width <= round(limit * scale) and not in_rows and not in_cells
+                pair = " to ".join(tile[0].replace("\\", "") for tile in (west, east))
+                line = f"channel {pair}: {width / scale:.{digits}f} um, {in_rows} rows, {in_cells} cells"
+                if listed and not plain:
+                    held += 1
+                    print(f"pending {line}")
+                else:
+                    expect(plain, f"{line}, target plain and at most {limit} um")
+            if listed:
+                print(f"pending {CHANNEL_KEY}: {held} of {len(placed) - 1} channels over {limit} um or not plain, listed in {args.pending}")
 
     # scan chains
     chains = {}

@@ -1,7 +1,9 @@
 source flow/common/load.tcl
 
 set_wire_rc -clock -layer M5
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $::env(OUTPUT)_congestion.rpt
 
 estimate_parasitics -global_routing

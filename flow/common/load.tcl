@@ -59,6 +59,9 @@ if {[info exists ::env(INPUT_DEF)]} {
 # the layout tool's own settings, in the layout stages alone
 if {[info exists ::env(PNR_SETTINGS)]} {
   source $::env(PNR_SETTINGS)
+  if {([info exists ::env(INPUT_DEF)] || [info exists ::env(INPUT_DB)]) && [file exists flow/$level/net_layers.tcl]} {
+    source flow/$level/net_layers.tcl
+  }
 }
 
 set ::env(SIGNOFF_MODE) flow
@@ -82,6 +85,10 @@ proc read_sdc_against_tree {} {
 }
 
 source $platform_dir/setRC.tcl
+# The platform gives M1 no capacitance and twice its extracted resistance.
+if {$min_route_layer eq "M1"} {
+  set_layer_rc -layer M1 -resistance $m1_resistance -capacitance $m1_capacitance
+}
 if {[llength $signal_wire_layers]} {
   set_wire_rc -signal -layers $signal_wire_layers
 }

@@ -19,4 +19,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution $::env(RESOLUTION) $::env(OUTPUT)
+set area {}
+if {[info exists ::env(AREA)]} {
+  set area [list -area $::env(AREA)]
+}
+save_image -resolution $::env(RESOLUTION) {*}$area $::env(OUTPUT)

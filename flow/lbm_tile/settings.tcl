@@ -27,4 +27,4 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 5.0
 
 # global route
-set route_adjustment 0.25
+set route_adjustments {M2-M6 0.25}

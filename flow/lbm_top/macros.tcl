@@ -50,9 +50,19 @@ if {$lower_y - $tile_top < 0} {
 # tiles in lane order along the south edge, centred under the bank columns
 set row_width [expr {$tiles * $tile_width + ($tiles - 1) * $tile_channel}]
 set tile_west [expr {($band_west + $band_east - $row_width) / 2}]
+set tile_pitch [expr {$tile_width + $tile_channel}]
+# A plain channel's limit holds only if the pitch is a whole number of M5
+# tracks, since the placed tiles snap to them and one gap would grow.
+if {$plain_channels} {
+  set m5_pitch [[[$block getTech] findLayer M5] getPitch]
+  set tile_pitch [expr {int(floor([ord::microns_to_dbu $tile_pitch] / double($m5_pitch))) * $m5_pitch}]
+  set tile_west [expr {round([ord::microns_to_dbu $tile_west] / double($m5_pitch)) * $m5_pitch}]
+  set tile_pitch [ord::dbu_to_microns $tile_pitch]
+  set tile_west [ord::dbu_to_microns $tile_west]
+}
 foreach tile $lanes {
   lassign $tile lane name
-  set x [expr {$tile_west + $lane * ($tile_width + $tile_channel)}]
+  set x [expr {$tile_west + $lane * $tile_pitch}]
   place_macro -macro_name $name -location [list $x $core_margin] -orientation R0
 }
 
@@ -101,7 +111,7 @@ foreach bank $banks {
     lappend south_channels [expr {[lindex $bank 1] eq "a" ? [$box xMax] : [$box xMin]}]
   }
 }
-foreach tile $lanes {
+foreach tile [expr {$plain_channels ? [lrange $lanes end end] : $lanes}] {
   set east [[[$block findInst [lindex $tile 1]] getBBox] xMax]
   lappend south_channels $east [expr {$east + [ord::microns_to_dbu $tile_channel]}]
 }
@@ -126,6 +136,56 @@ foreach row [$block getRows] {
   }
 }
 
+# Rows leave a band above each plain channel's mouth, where its M1 wires can
+# turn onto M2 before the first rail.
+if {$plain_channels} {
+  set halo_x [ord::microns_to_dbu [lindex $macro_halo 0]]
+  set band_top [expr {$tile_row_top + [ord::microns_to_dbu $channel_band]}]
+  set mouths {}
+  foreach left [lrange $lanes 0 end-1] right [lrange $lanes 1 end] {
+    set west [[[$block findInst [lindex $left 1]] getBBox] xMax]
+    set east [[[$block findInst [lindex $right 1]] getBBox] xMin]
+    lappend mouths [expr {$west - $halo_x}] [expr {$east + $halo_x}]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $tile_row_top - [ord::microns_to_dbu 0.27] || [$box yMin] >= $band_top} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set pieces [list [$box xMin] [$box xMax]]
+    foreach {west east} $mouths {
+      set kept {}
+      foreach {x0 x1} $pieces {
+        if {$east <= $x0 || $west >= $x1} {
+          lappend kept $x0 $x1
+          continue
+        }
+        if {$west > $x0} {
+          lappend kept $x0 $west
+        }
+        if {$east < $x1} {
+          lappend kept $east $x1
+        }
+      }
+      set pieces $kept
+    }
+    if {$pieces eq [list [$box xMin] [$box xMax]]} continue
+    set name [$row getName]
+    set origin [$box xMin]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach {x0 x1} $pieces {
+      set start [expr {$origin + (($x0 - $origin + $step - 1) / $step) * $step}]
+      set sites [expr {($x1 - $start) / $step}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_[incr index] $site $start $y $orient HORIZONTAL $sites $step
+      }
+    }
+  }
+}
+
 # the margins between the macro rows and the die edge are too narrow for the
 # wires that the router would run along them, so they are closed
 # Each stops half a row short of the core's edge, because the grid builder
@@ -136,6 +196,10 @@ set die [$block getDieArea]
 set tile_box [[$block findInst [lindex $lanes end 1]] getBBox]
 set bank_top [ord::microns_to_dbu [expr {$upper_y + $bank_height + 0.135}]]
 set tile_bottom [expr {[$tile_box yMin] - [ord::microns_to_dbu 0.135]}]
+# with no rows in the channels the margin is closed up to the tiles
+if {$plain_channels} {
+  set tile_bottom [$tile_box yMin]
+}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[$tech findLayer $max_route_layer] getRoutingLevel]} continue
   odb::dbObstruction_create $block $layer $tile_row_west [$die yMin] [$tile_box xMax] $tile_bottom

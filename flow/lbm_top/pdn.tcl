@@ -43,3 +43,6 @@ pdngen
 # bump landings
 source flow/lbm_top/bumps.tcl
 land_bumps $bump_length
+if {$plain_channels} {
+  source flow/lbm_top/channels.tcl
+}

@@ -47,22 +47,119 @@ foreach inst [$block getInsts] {
     dict set tiles [scan $lane %d] $inst
   }
 }
+set last_lane [expr {[dict size $tiles] - 1}]
 dict for {name bit} $registers {
   set inst [$block findInst $name]
   if {[regexp $input_valid_pattern $name]} {
-    move_beside $inst [list [dict get $tiles $bit] f_in_valid] west
-    continue
-  }
-  set tile [dict get $tiles [expr {$bit / 304}]]
-  set index [expr {$bit % 304}]
-  if {[regexp $result_name_pattern $name]} {
-    move_beside $inst [list $tile "f_out\[$index\]"] east
+    set lane $bit
+    set port f_in_valid
   } else {
-    move_beside $inst [list $tile "f_in\[$index\]"] west
+    set lane [expr {$bit / 304}]
+    set port "f_in\[[expr {$bit % 304}]\]"
+    if {[regexp $result_name_pattern $name]} {
+      set port "f_out\[[expr {$bit % 304}]\]"
+    }
   }
+  set side [expr {[string match f_out* $port] ? "east" : "west"}]
+  if {$plain_channels && (($side eq "east" && $lane < $last_lane) || ($side eq "west" && $lane > 0))} continue
+  move_beside $inst [list [dict get $tiles $lane] $port] $side
 }
-if {[llength $moved] != [expr {609 * [dict size $tiles]}]} {
+set expected [expr {$plain_channels ? 609 : 609 * [dict size $tiles]}]
+if {[llength $moved] != $expected} {
   error "moved [llength $moved] transport registers for [dict size $tiles] tiles"
+}
+
+# cells of the plain channels' nets north of each mouth
+# Drawn toward the tile pins, they would be legalized to the nearest row,
+# west or east of the tile row. Each channel's cells are held instead in a
+# block over its mouth, above the band, the deepest pins' cells lowest.
+if {$plain_channels} {
+  lassign $channel_block block_width block_height
+  set block_width [ord::microns_to_dbu $block_width]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set block_rows [expr {[ord::microns_to_dbu $block_height] / $row_height}]
+  for {set lane 0} {$lane < $last_lane} {incr lane} {
+    set left [dict get $tiles $lane]
+    set right [dict get $tiles [expr {$lane + 1}]]
+    set cells {}
+    foreach {tile pattern} [list $left {^f_out} $right {^f_in}] {
+      set top [[$tile getBBox] yMax]
+      foreach iterm [$tile getITerms] {
+        set port [[$iterm getMTerm] getName]
+        if {![regexp $pattern $port] || [$iterm getNet] eq "NULL"} continue
+        set depth [expr {$top - [lindex [pin_centre $tile $port] 1]}]
+        foreach other [[$iterm getNet] getITerms] {
+          set cell [$other getInst]
+          if {[[$cell getMaster] getName] eq $tile_master || [dict exists $cells $cell]} continue
+          dict set cells $cell $depth
+        }
+      }
+    }
+    set order [lsort -integer -decreasing -stride 2 -index 1 $cells]
+    set count [dict size $cells]
+    set columns [expr {($count + $block_rows - 1) / $block_rows}]
+    set pitch [expr {$block_width / $columns}]
+    set west [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin] - $block_width) / 2}]
+    set bottom [expr {[[$left getBBox] yMax] + [ord::microns_to_dbu $channel_band]}]
+    set index 0
+    foreach {cell depth} $order {
+      set x [expr {$west + ($index % $columns) * $pitch}]
+      set y [expr {$bottom + ($index / $columns) * $row_height}]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend moved $cell
+      incr index
+    }
+    puts "pin registers: $count cells of channel $lane held over its mouth"
+  }
+
+  # A result register takes its channel net through a buffer of its own, so
+  # that the net from the buffer is free for hold repair, which the channel
+  # net is not.
+  set receiver [[ord::get_db] findMaster $channel_receiver]
+  if {$receiver eq "NULL"} {
+    error "no master $channel_receiver"
+  }
+  set received 0
+  set receivers {}
+  foreach cell $moved {
+    if {![regexp $result_name_pattern [$cell getName]]} continue
+    set input [$cell findITerm D]
+    set net [$input getNet]
+    if {![$net isDoNotTouch]} continue
+    set name [$cell getName]_receiver
+    set buffer [odb::dbInst_create $block $receiver $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    $net setDoNotTouch 0
+    $input disconnect
+    $input connect $wire
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $wire
+    $net setDoNotTouch 1
+    $buffer setLocation {*}[$cell getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend receivers $buffer
+    incr received
+  }
+  set moved [concat $moved $receivers]
+  global_connect
+  puts "pin registers: $received result registers take their channel nets through a buffer"
+
+  # The repairs leave the channel nets and their drivers alone, so the
+  # inverters that drive the tile inputs are sized here for the channel's
+  # 200 um of wire.
+  set sized 0
+  foreach cell $moved {
+    set master [[$cell getMaster] getName]
+    if {![regexp {^INVx[0-9p]+(_ASAP7_75t_[A-Z]+)$} $master -> flavour]} continue
+    set stronger [[ord::get_db] findMaster $channel_driver$flavour]
+    if {$stronger eq "NULL"} {
+      error "no master $channel_driver$flavour"
+    }
+    $cell swapMaster $stronger
+    incr sized
+  }
+  puts "pin registers: $sized channel drivers sized to $channel_driver"
 }
 
 detailed_placement

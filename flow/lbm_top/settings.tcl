@@ -14,6 +14,20 @@ set bank_columns 9
 set pair_channel 14.0
 set bank_row_gap 1.08
 set tile_channel 24.0
+# Plain channels of 12 um hold no rows, cells or straps, with M1 open in them
+# and in a band above each mouth. They route, but miss the clock by about
+# 80 ps (runs/top_channels.rst, fourth attempt), so the flow keeps 24 um
+# channels with the W0 and R1 registers beside the pins. The attempt sets
+# tile_channel 12.0 and plain_channels 1.
+set plain_channels 0
+set channel_band 3.0
+# width and height of the block over each mouth that holds its channel's
+# registers, in um
+set channel_block {80.0 6.0}
+# the inverter that drives a tile input across a channel
+set channel_driver INVx6
+# the buffer through which a result register takes its channel net
+set channel_receiver BUFx2_ASAP7_75t_R
 
 # direction and buffer of a bank, and lane of a tile, from the instance names
 set bank_name_pattern {pair\D*(\d+)\D.*\.u_bank_([ab])}
@@ -51,7 +65,14 @@ set max_wire_length 200
 set keep_port_buffers 1
 
 # routing
-set min_route_layer M2
+set min_route_layer [expr {$plain_channels ? "M1" : "M2"}]
+# M1 at its extracted values, in kohm and fF per um
+set m1_resistance 0.031
+set m1_capacitance 0.20
+# channel nets whose pin lies more than this many um below the mouth
+set channel_long_run 100.0
+set channel_deep_layers M4-M7
+set channel_shallow_layers M1-M7
 set max_route_layer M7
 
 # scan
@@ -92,4 +113,9 @@ set eco_setup_margin 5.0
 set recover_max_transition 300
 
 # global route
-set route_adjustment 0.25
+# With plain channels the upper layers keep a smaller reserve, because the
+# strip above the tiles then carries the channels' nets east and west.
+set route_adjustments {M2-M7 0.25}
+if {$plain_channels} {
+  set route_adjustments {M1-M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
+}

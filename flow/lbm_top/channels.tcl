@@ -1,0 +1,165 @@
+# plain channels between the tiles
+# The grid builder runs the core grid's straps through the channels, where no
+# cell is left for them to feed. Shapes and vias up to M7 are taken out of
+# each channel and of the band above its mouth, and straps that go on north
+# are cut at the band's top.
+set block [ord::get_db_block]
+set tech [$block getTech]
+set top_level [[$tech findLayer $max_route_layer] getRoutingLevel]
+set halo_x [ord::microns_to_dbu [lindex $macro_halo 0]]
+set die [$block getDieArea]
+
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lappend tile_boxes [$inst getBBox]
+  }
+}
+set tile_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $tile_boxes]
+set tile_bottom [[lindex $tile_boxes 0] yMin]
+set tile_top [[lindex $tile_boxes 0] yMax]
+set band_top [expr {$tile_top + [ord::microns_to_dbu $channel_band]}]
+
+# each channel, and its band
+set channels {}
+set bands {}
+foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
+  lappend channels [list [$left xMax] [$die yMin] [$right xMin] $band_top]
+  lappend bands [list [expr {[$left xMax] - $halo_x}] $tile_top [expr {[$right xMin] + $halo_x}] $band_top]
+}
+
+proc shape_level {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    return [[$via getBottomLayer] getRoutingLevel]
+  }
+  return [[$box getTechLayer] getRoutingLevel]
+}
+
+set removed 0
+set cut 0
+# a strap over several channels is cut again on the next pass
+set passes 0
+while {[incr passes] <= 8} {
+  set before $removed
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        set shape_level [shape_level $box]
+        if {$shape_level == 0 || $shape_level > $top_level} continue
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        foreach channel $channels {
+          lassign $channel cx0 cy0 cx1 cy1
+          if {$x1 <= $cx0 || $x0 >= $cx1 || $y1 <= $cy0 || $y0 >= $cy1} continue
+          set pieces {}
+          if {![$box isVia]} {
+            if {$x0 < $cx0} {
+              lappend pieces [list $x0 $y0 $cx0 $y1]
+            }
+            if {$x1 > $cx1} {
+              lappend pieces [list $cx1 $y0 $x1 $y1]
+            }
+            set mx0 [expr {max($x0, $cx0)}]
+            set mx1 [expr {min($x1, $cx1)}]
+            if {$y1 > $cy1} {
+              lappend pieces [list $mx0 $cy1 $mx1 $y1]
+            }
+            if {$y0 < $cy0} {
+              lappend pieces [list $mx0 $y0 $mx1 $cy0]
+            }
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+          }
+          odb::dbSBox_destroy $box
+          incr removed
+          foreach piece $pieces {
+            odb::dbSBox_create $swire $layer {*}$piece $shape
+            incr cut
+          }
+          break
+        }
+      }
+    }
+  }
+  if {$removed == $before} break
+}
+puts "channels: $removed supply shapes taken out, $cut pieces outside the channels kept"
+
+# M1 closed outside the channels and bands
+# The rails close M1 over the rows. Everywhere else that holds no row, an
+# obstruction closes it, so that only the channel nets can run on it.
+set m1 [$tech findLayer M1]
+set open [concat $channels $bands]
+set levels {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend levels [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set strips {}
+foreach y0 [lsort -integer [dict keys $levels]] {
+  set spans [lsort -integer -index 0 [dict get $levels $y0]]
+  set y1 [lindex $spans 0 2]
+  set gaps {}
+  set x [$die xMin]
+  foreach span $spans {
+    lassign $span x0 x1
+    if {$x0 > $x} {
+      lappend gaps $x $x0
+    }
+    set x [expr {max($x, $x1)}]
+  }
+  if {$x < [$die xMax]} {
+    lappend gaps $x [$die xMax]
+  }
+  foreach box $open {
+    lassign $box ox0 oy0 ox1 oy1
+    if {$oy1 <= $y0 || $oy0 >= $y1} continue
+    set kept {}
+    foreach {x0 x1} $gaps {
+      if {$ox1 <= $x0 || $ox0 >= $x1} {
+        lappend kept $x0 $x1
+        continue
+      }
+      if {$ox0 > $x0} {
+        lappend kept $x0 $ox0
+      }
+      if {$ox1 < $x1} {
+        lappend kept $ox1 $x1
+      }
+    }
+    set gaps $kept
+  }
+  lappend strips [list $y0 $y1 $gaps]
+}
+
+# strips of equal gaps merged upward, then the die's edges below and above
+# the rows
+# Kept clear of the rails along the rows' edges by their half width and
+# M1's spacing, which the router would otherwise mark as shorts.
+set inset [ord::microns_to_dbu 0.045]
+set obstructions 0
+set previous {}
+foreach strip [concat $strips [list {{} {} {}}]] {
+  lassign $strip y0 y1 gaps
+  if {[llength $previous]} {
+    lassign $previous py0 py1 pgaps
+    if {$gaps eq $pgaps && $y0 == $py1} {
+      set previous [list $py0 $y1 $gaps]
+      continue
+    }
+    foreach {x0 x1} $pgaps {
+      odb::dbObstruction_create $block $m1 [expr {$x0 + $inset}] [expr {$py0 + $inset}] \
+        [expr {$x1 - $inset}] [expr {$py1 - $inset}]
+      incr obstructions
+    }
+  }
+  set previous $strip
+}
+set rows_bottom [lindex $strips 0 0]
+set rows_top [lindex $strips end 1]
+odb::dbObstruction_create $block $m1 [$die xMin] [$die yMin] [$die xMax] [expr {$rows_bottom - $inset}]
+odb::dbObstruction_create $block $m1 [$die xMin] [expr {$rows_top + $inset}] [$die xMax] [$die yMax]
+puts "channels: M1 closed by [expr {$obstructions + 2}] obstructions outside the channels"

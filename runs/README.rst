@@ -80,4 +80,8 @@ release_1_4_signoff   ced9530   recover     +25.2     0          +9.6    0      
 top_clock_trunk       ced9530   cts         -8.7      not read   not     not run   not run   not read
                                                                  read
 top_clock_trunk       ced9530   recover     +15.1     0          +0.9    0         0         not read
+top_channels (D)      050ef93   route       -106.1    -10,064    +8.3    0         0         not read
+top_channels (F)      050ef93   grt         -236.5    -28,358    -28.9   2         not run   not read
+top_channels (F)      050ef93   route       -80.8     -8,978     +5.4    0         0         not read
+top_channels (F)      050ef93   eco         -78.7     -8,217     +7.0    0         0         not read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

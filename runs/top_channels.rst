@@ -11,8 +11,8 @@ west edge and the 304 ``f_out`` bits and ``f_out_valid`` on its east edge
 that these nets come from and go to lie north of the tile row. Every
 channel therefore carries about 610 nets out through its north end.
 
-Three attempts
---------------
+First three attempts
+--------------------
 
 Each ran from the floorplan to global routing in a copy of the project with
 its own build folder, on the committed RTL and tile views, at four threads.
@@ -97,7 +97,7 @@ In the partly covered columns the router takes exactly the M3 and M5 tracks
 under the tile (12 of the 16 M3 tracks in the column from 148.77 um, 4 of
 16 in the column from 160.74 um), so these columns cost the channel
 nothing. On M7 the area adds 18 tracks over the tile edges, which no
-channel net can reach. The routing reserve (``route_adjustment`` 0.25 on M2 to M7, with no
+channel net can reach. The routing reserve (a layer adjustment of 0.25 on M2 to M7, with no
 per-layer or region adjustments in the flow's scripts) is cut from each
 gcell edge and rounded down, so 16 M3 tracks keep 12, 12 M5 tracks keep 9,
 and 9 M7 tracks keep 6.
@@ -149,27 +149,241 @@ grid, the first over the router's area and the second over the 26 columns
 that the 14.5 um channel touches. Detailed routing was run on none of
 these layouts, and timing was not read.
 
+The third attempt was of the same kind as the second: a region adjustment
+only takes capacity away, so it left the layers' reserve in place.
+
+Fourth attempt: plain channels routed to the end
+------------------------------------------------
+
+The fourth attempt changes what a channel is, not only its width, and was
+carried through detailed routing and the ECO stage. Its runs (A to G below)
+were made on commit 050ef93 in a copy of the project with its own build
+folder, at eight threads, each adding to the flow's scripts what the run
+before had shown to be needed. Commit 794cc5f holds the result as a mode of
+the flow: ``tile_channel`` 12.0 and ``plain_channels`` 1 in
+``flow/lbm_top/settings.tcl`` give run F with run G's obstructions, on the
+release's tile. With ``plain_channels`` 0, the committed setting, the flow
+builds release 1.4 unchanged (the tile's DEFs through routing and the top's
+through global routing were compared byte for byte with those of ced9530).
+
+Floorplan. The tile pitch is 1,945 M5 pitches (93.36 um), so that every
+channel is 11.982 um after snapping. The channels hold no rows, and a band
+3 um high above each mouth, one halo wider than the channel on each side,
+is cut out of the strip's rows. The core grid's M5 and M7 straps, its M6
+straps and their vias are taken out of each channel and its band, and the
+straps that go on north start at the band's top (492 shapes out, 25 pieces
+kept outside the channels). M1 is open to signals in the channels and bands
+and closed elsewhere: the rails close it over the rows, and obstructions
+close the areas without rows, kept 0.045 um clear of the rails (in runs A to
+F they touched the rails, and the route stage's rule check marked 46 to 52
+shorts between rail and obstruction, none in signal metal). The margin below
+the tile row is closed up to the tiles. M1 is priced at 31 ohm and 0.20 fF
+per um, the review's reading of extraction, before any estimate; that
+reading was not measured again.
+
+Channel nets. Each channel carries 610 nets: the left tile's 304 results
+and ``f_out_valid``, the right tile's 304 inputs and ``f_in_valid``. A net
+whose tile pin lies more than 100 um below the mouth keeps to M4 to M7 and
+the others may take M1 to M7 (``flow/lbm_top/net_layers.tcl``). The nets
+are not buffered: a repair buffer in a channel is legalized to the nearest
+row, which for channel 0 lies west of the tile row, and in run B one such
+buffer turned tile 0's ``f_out[8]`` into a 96 fF net and a -643 ps path.
+Left unbuffered, the registers were drawn into the channels and legalized
+past the ends of the tile row (run C). From run D each channel's 609 or 610
+cells are therefore held in a block over its mouth, above the band, the
+cells of the deepest pins lowest (``flow/lbm_top/pin_registers.tcl``); the
+inverters that drive tile inputs are sized to INVx6, and from run F each
+result register takes its channel net through a BUFx2 of its own, so that
+hold repair can work behind it. Runs E to G used a tile rebuilt with a
+40 fF load on its ``f_out`` ports in its SDC, which sized the port drivers
+from BUFx2 to BUFx3 (tile route stage +9.25 ps against +6.99); that tile
+was not signed off and its SDC change is not committed.
+
+Runs
+~~~~
+
+Setup WNS at SS in ps, TNS in brackets, from each stage's own report (the
+route and ECO stages on extracted wires).
+
+=== ========================================= ======= ======= ================= ================= ================
+Run Change over the run before                Place   CTS     Global route      Route             ECO
+=== ========================================= ======= ======= ================= ================= ================
+A   12 um plain channels, M1 open, straps     +19.3   +0.4    congested         not run           not run
+    out, registers placed freely, reserve
+    0.25 on every layer
+B   reserve 0.15 on M4 to M7, margin closed   +5.2    +11.7   -643.1            not run           not run
+C   channel nets unbuffered                   -316.3  -372.0  -877.8            not run           not run
+D   channel cells held over the mouths in     +38.0   +26.0   -252.4 (-21,043)  -106.1 (-10,064)  not run
+    blocks of 54 x 10 um, INVx6 drivers
+E   tile's results sized for 40 fF, reserve   +37.8   +11.0   -231.2 (-14,241)  not run           not run
+    0.10 on M4 and M6, blocks of 80 x 6 um
+F   a buffer before each result register      +38.5   +5.7    -236.5 (-28,358)  -80.8 (-8,978)    -78.7 (-8,217)
+G   reserve 0.15 on M2 and M3, obstructions   +53.9   +19.6   -226.3 (-36,199)  stopped: 1 open   not run
+    clear of the rails                                                          clock net
+1.4 release 1.4, commit ced9530               +31.3   +11.4   -94.1 (-696)      +1.0              +27.0
+=== ========================================= ======= ======= ================= ================= ================
+
+Hold was -24.6 and -28.9 ps at global route in runs E and F (result
+registers behind unbufferable nets in E), and +5.4 ps after routing and
++7.0 ps after the ECO stage in run F. Run A's global route ended with
+13,373 tracks of overflow on 12,903 gcell edges, 2,083 of them short of
+tracks, all on M2, M4 and M6 in the strip above the tiles. From run B every
+global route finished, with up to 53 gcell edges over the reserve and at
+most two with more wires than tracks, which detailed routing resolved. In run G the detailed router left one violation after 26
+rounds on a clock net that the route stage's clock slew repair had routed
+again, the net stayed open and extraction refused the layout.
+
+Capacity at the mouth
+~~~~~~~~~~~~~~~~~~~~~
+
+Read from the global router's gcell grid (``scripts/channel_capacity.tcl``)
+in run F, on the gcell row from 163.59 to 164.16 um that holds the line of
+the tile tops (163.914 um), summed over the 22 gcell columns that each
+channel touches. The grid counts blockages and the reserve as use, so they
+were read from a global route of the clock tree stage's database with every
+signal net but one removed, before any routing of the design. The last
+column is the stage's global route.
+
+======= ===== ====== ========== ===== ==============
+Channel Layer Tracks Blocked    Free  In use at
+                     and        for   global route
+                     reserve    nets
+======= ===== ====== ========== ===== ==============
+0       M1    348    102        246   165
+0       M3    348    102        246   172
+0       M5    261    56         205   163
+0       M7    196    44         152   126
+0       all   1,153  304        849   626
+1       all   1,155  304        851   640
+2       all   1,153  302        851   622
+======= ===== ====== ========== ===== ==============
+
+Channels 1 and 2 have the same tracks by layer as channel 0, within one. A
+mouth therefore offers 849 to 851 tracks against 539 in the third attempt,
+and global routing filled 73 to 75% of them with the 610 channel nets and
+the pins near the line. The detailed router crossed the line with far less
+M1 than the global router had planned: 42 to 55 wires a channel on M1, 201
+to 210 on M3, 208 to 213 on M5 and 155 to 160 on M7, and 2,544 um of M1 in
+the whole design.
+
+Global route
+~~~~~~~~~~~~
+
+Run F's first global route, repeated with the router's report on the clock
+tree stage's database:
+
+===== ============ ============ ====== ================
+Layer Capacity     Demand       Use    Edges over the
+                                       reserve
+===== ============ ============ ====== ================
+M1    215,144      48,504       22.5%  0
+M2    3,391,419    362,590      10.7%  2
+M3    4,151,344    789,462      19.0%  2
+M4    3,490,214    595,897      17.1%  1
+M5    4,601,673    678,054      14.7%  0
+M6    3,788,904    979,998      25.9%  1
+M7    4,010,817    616,664      15.4%  1
+===== ============ ============ ====== ================
+
+None of the seven edges lacked a free track. The router put its tightest
+area at (255.4, 205.2) to (257.6, 207.5) um, in the bank band, at 126% of
+what detailed routing fills with ease, and 6.0% of the die above 100%; it
+names no mouth. Its routability check on the same database foretold that
+the design would not route (78,603 violations after a first detailed
+routing, the most at the channels' mouths, up to 1,141 in one 4.6 um
+square). Detailed routing began with 104,049 violations and had none after
+its first repair pass.
+
+.. image:: top_channels_grt.png
+
+The picture shows global-route demand over the capacity left after
+blockages and the reserve, per 5.7 um bin, horizontal layers above and
+vertical layers below (run F; grey blocked, dark empty, then green, yellow
+and red from 100%).
+
+Timing
+~~~~~~
+
+Run F after routing, timed on the route stage's extraction at SS:
+
+=================================== ======== ===========
+Endpoints                           Failing  Worst (ps)
+=================================== ======== ===========
+tile coefficient inputs (``coef``)  148      -77.2
+tile data inputs (``f_in``)         67       -80.8
+R1 registers                        19       -55.5
+unload gather registers             18       -68.0
+WT registers                        12       -63.5
+W1 write data registers             7        -46.7
+others                              7        -60.5
+=================================== ======== ===========
+
+Every channel net runs unbuffered from its tile pin to its cell over the
+mouth. The median net is 1.08 times its Manhattan length, but 112 input and
+109 result nets of 912 run more than 1.5 times it, 108 of them in channel
+0, the longest 361 um against 192 um. These are the nets of deep pins
+(depth 130 to 160 um) that kept to M4 to M7: above the mouths the strip's
+horizontal layers were 85 to 98% used, reserve included, from y = 164 to
+200 um (run D's grid), so the router took them north into the bank band and
+back. On such nets the tile inputs saw up to 566 ps of slew and the result
+registers' buffers up to 636 ps, twice the library's 320 ps limit (157 pins
+over a limit after the route stage's repair). The coefficient nets into
+tiles 2 and 3, which cross the same strip from the register file, were
+longer than in release 1.4 (290 of 960 over 1.5 times their Manhattan
+length).
+
+.. image:: top_channels_place.png
+
+.. image:: top_channels_route.png
+
+The pictures show channel 0's mouth in run F, placed and routed (x = 110 to
+200 um, y = 140 to 200 um): the plain channel between tiles 0 and 1, the
+band above it without rows, and the block of the channel's registers above
+the band.
+
+The capacity table was read with ``scripts/channel_capacity.tcl``, the
+port slacks and slews with ``scripts/channel_ports.tcl`` (a layout session
+with the route stage's database and SPEF, ``PARASITICS=extracted``), the
+congestion picture was drawn by ``scripts/congestion_map.tcl`` (``BIN=10``,
+with the one-net route's bins as ``BASELINE``) and converted to PNG, and the
+two zoomed pictures by ``flow/common/picture.tcl`` with ``AREA`` set.
+
+Not run on the attempt: the tile's sign-off, the top's sign-off, IR drop,
+flat timing and the clock tree report. The setup margin was not given away
+for the channels: release 1.4 stands at +25.15 ps at sign-off, and the best
+layout of the attempt read -78.7 ps at the ECO stage, where release 1.4
+read +27.0 ps.
+
 What limits it
 --------------
 
-A 12 um channel cannot carry the 610 nets. Before any reserve it holds 720
-tracks at its north end, so the nets would take 85% of them, where the
-floorplan sizes channels at 70% of the free tracks (Baskunchak-LBM
-floorplan, section Routing resources). At the flow's 0.25 reserve the
-router counts 539 and stops. Without the reserve the global route
-finishes, but the router puts the channel's mouth at 124% of what it
-expects detailed routing to fill, so the reserve cannot simply be dropped
-in the channels. Of the 231 tracks between the 770 raw ones and the
-router's 539, the reserve takes 203, the core grid's straps 46, and the
-tile abstract's edge and the placed width 4. The router's area adds 18 M7
-tracks over the tile edges, and 4 were not traced.
+The mouth no longer limits a 12 um channel. Without the straps and with M1
+open through a band above the mouth, a channel offers 849 to 851 tracks at
+the router's reserve, the global route uses 73 to 75% of them, and
+detailed routing finishes with no violation. The first three attempts
+counted M3, M5 and M7 only, with the straps in place, and found 539.
 
-After the straps a channel offers 60.1 free tracks per um of width (720
-over 11.982 um). At 70% the 610 nets need 871 tracks, or a plain channel of
-14.5 um, and a global route at that width finished at the flow's reserve.
-The 24 um channel also holds the W0 and R1 registers at the pins, which the
-tile's weak outputs and short input budget need (``pin_registers.tcl``), and
-a 14.5 um plain channel leaves them no rows. Meeting 12 um would take the
-tile's ``f_in`` and ``f_out`` pins to its north edge, which the architecture
-places on the west and east edges. 12 um channels are therefore not built,
-and the item stays in ``signoff/pending``.
+What limits it is timing, in two ways that follow from taking the
+registers out of the channels. A plain channel has no row, so its 610 nets
+run unbuffered from the tile pins to cells over the mouth, up to 180 um
+without a detour. The tile's result drivers (BUFx2, or BUFx3 when the tile
+is sized for a 40 fF load) and the input inverters over the mouth then set
+slews of several hundred ps wherever a net runs long. And the 1,830 cells
+that the channels held in release 1.4 now stand in the 35.8 um strip
+between the tile tops and the bank band, which already carried the
+transport's east to west traffic on M2, M4 and M6 at the reserve. Their
+nets leave a mouth northward and turn there, the horizontal layers above
+the mouths were 85 to 98% used, and about one channel net in eight, the
+coefficient nets into tiles 2 and 3 and the strip's own transport hops ran
+long. The best layout, run F, read -78.7 ps at the ECO stage against
+release 1.4's +27.0 ps. Lowering the reserve on M2 and M3 (run G) cut the
+global route's detours no further and left the detailed router one
+violation short on a clock net.
+
+The 24 um channel holds the W0 and R1 registers beside the pins, which the
+tile's weak outputs and short input budget need (``pin_registers.tcl``).
+Meeting 12 um at the release's margin would need room for those registers
+or their repeaters near the pins, which a plain channel does not give, or
+the tile's ``f_in`` and ``f_out`` pins on its north edge, where the
+architecture places them on the west and east edges. Release 1.4 stays the
+signed-off layout, and the item stays in ``signoff/pending``.

@@ -137,9 +137,6 @@ foreach y0 [lsort -integer [dict keys $levels]] {
 
 # strips of equal gaps merged upward, then the die's edges below and above
 # the rows
-# Kept clear of the rails along the rows' edges by their half width and
-# M1's spacing, which the router would otherwise mark as shorts.
-set inset [ord::microns_to_dbu 0.045]
 set obstructions 0
 set previous {}
 foreach strip [concat $strips [list {{} {} {}}]] {
@@ -151,8 +148,7 @@ foreach strip [concat $strips [list {{} {} {}}]] {
       continue
     }
     foreach {x0 x1} $pgaps {
-      odb::dbObstruction_create $block $m1 [expr {$x0 + $inset}] [expr {$py0 + $inset}] \
-        [expr {$x1 - $inset}] [expr {$py1 - $inset}]
+      odb::dbObstruction_create $block $m1 $x0 $py0 $x1 $py1
       incr obstructions
     }
   }
@@ -160,6 +156,6 @@ foreach strip [concat $strips [list {{} {} {}}]] {
 }
 set rows_bottom [lindex $strips 0 0]
 set rows_top [lindex $strips end 1]
-odb::dbObstruction_create $block $m1 [$die xMin] [$die yMin] [$die xMax] [expr {$rows_bottom - $inset}]
-odb::dbObstruction_create $block $m1 [$die xMin] [expr {$rows_top + $inset}] [$die xMax] [$die yMax]
+odb::dbObstruction_create $block $m1 [$die xMin] [$die yMin] [$die xMax] $rows_bottom
+odb::dbObstruction_create $block $m1 [$die xMin] $rows_top [$die xMax] [$die yMax]
 puts "channels: M1 closed by [expr {$obstructions + 2}] obstructions outside the channels"

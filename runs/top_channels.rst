@@ -159,24 +159,30 @@ The fourth attempt changes what a channel is, not only its width, and was
 carried through detailed routing and the ECO stage. Its runs (A to G below)
 were made on commit 050ef93 in a copy of the project with its own build
 folder, at eight threads, each adding to the flow's scripts what the run
-before had shown to be needed. Commit 794cc5f holds the result as a mode of
-the flow: ``tile_channel`` 12.0 and ``plain_channels`` 1 in
-``flow/lbm_top/settings.tcl`` give run F with run G's obstructions, on the
-release's tile. With ``plain_channels`` 0, the committed setting, the flow
+before had shown to be needed. The flow holds the result as a mode:
+``tile_channel`` 12.0 and ``plain_channels`` 1 in
+``flow/lbm_top/settings.tcl`` give run F on the release's tile. Run on run
+F's tile at commit e473594, the mode rebuilt run F's DEFs byte for byte
+from the floorplan through routing. With ``plain_channels`` 0, the committed setting, the flow
 builds release 1.4 unchanged (the tile's DEFs through routing and the top's
-through global routing were compared byte for byte with those of ced9530).
+through the recovery stage were compared byte for byte with those of
+ced9530, and were equal).
 
-Floorplan. The tile pitch is 1,945 M5 pitches (93.36 um), so that every
-channel is 11.982 um after snapping. The channels hold no rows, and a band
+Floorplan. The tile pitch is the largest whole number of M5 pitches that
+keeps the channel within 12 um, 1,945 (93.36 um) with the release's tile,
+so that every channel is 11.982 um after snapping. The channels hold no rows, and a band
 3 um high above each mouth, one halo wider than the channel on each side,
 is cut out of the strip's rows. The core grid's M5 and M7 straps, its M6
 straps and their vias are taken out of each channel and its band, and the
 straps that go on north start at the band's top (492 shapes out, 25 pieces
 kept outside the channels). M1 is open to signals in the channels and bands
 and closed elsewhere: the rails close it over the rows, and obstructions
-close the areas without rows, kept 0.045 um clear of the rails (in runs A to
-F they touched the rails, and the route stage's rule check marked 46 to 52
-shorts between rail and obstruction, none in signal metal). The margin below
+close the areas without rows. The obstructions touch the rails, and the
+route stage's rule check marks 46 to 52 shorts and end-of-line keep-outs
+between rail and obstruction, none in signal metal. Runs G to I kept them
+0.045 um clear of the rails, which removed the marks, but each of the three
+then left one to four violations after detailed routing, opens among them,
+so the change was not kept. The margin below
 the tile row is closed up to the tiles. M1 is priced at 31 ohm and 0.20 fF
 per um, the review's reading of extraction, before any estimate; that
 reading was not measured again.
@@ -188,16 +194,22 @@ the others may take M1 to M7 (``flow/lbm_top/net_layers.tcl``). The nets
 are not buffered: a repair buffer in a channel is legalized to the nearest
 row, which for channel 0 lies west of the tile row, and in run B one such
 buffer turned tile 0's ``f_out[8]`` into a 96 fF net and a -643 ps path.
-Left unbuffered, the registers were drawn into the channels and legalized
-past the ends of the tile row (run C). From run D each channel's 609 or 610
+Left unbuffered, the nets' cells were drawn into the channels and
+legalized to the nearest rows outside them, and one input net of tile 3
+came to 137 fF (run C). From run D each channel's 609 or 610
 cells are therefore held in a block over its mouth, above the band, the
 cells of the deepest pins lowest (``flow/lbm_top/pin_registers.tcl``); the
 inverters that drive tile inputs are sized to INVx6, and from run F each
 result register takes its channel net through a BUFx2 of its own, so that
 hold repair can work behind it. Runs E to G used a tile rebuilt with a
 40 fF load on its ``f_out`` ports in its SDC, which sized the port drivers
-from BUFx2 to BUFx3 (tile route stage +9.25 ps against +6.99); that tile
-was not signed off and its SDC change is not committed.
+from BUFx2 to BUFx3 (tile route stage +9.25 ps against +6.99). Its
+synthesis came out larger, and the tile's outline, which the flow sizes
+from the cells, grew by one site to 81.432 um, so that the pitch became
+1,946 M5 pitches and the channels 11.976 um in those runs. That tile was
+not signed off and its SDC change is not committed. On run I's placed top
+the floorplan check measured the three channels at 11.976 um, with no row
+and no cell in them.
 
 Runs
 ~~~~
@@ -220,6 +232,10 @@ E   tile's results sized for 40 fF, reserve   +37.8   +11.0   -231.2 (-14,241)  
 F   a buffer before each result register      +38.5   +5.7    -236.5 (-28,358)  -80.8 (-8,978)    -78.7 (-8,217)
 G   reserve 0.15 on M2 and M3, obstructions   +53.9   +19.6   -226.3 (-36,199)  stopped: 1 open   not run
     clear of the rails                                                          clock net
+H   as F, obstructions clear of the rails,    +55.9   +22.8   -242.9 (-28,801)  stopped: 1 open   not run
+    blocks of 120 x 5 um                                                        clock net
+I   as F, obstructions clear of the rails,    +30.1   +8.6    -180.6 (-21,433)  stopped: 4        not run
+    deep nets on M2 to M7                                                       violations
 1.4 release 1.4, commit ced9530               +31.3   +11.4   -94.1 (-696)      +1.0              +27.0
 === ========================================= ======= ======= ================= ================= ================
 
@@ -229,9 +245,12 @@ registers behind unbufferable nets in E), and +5.4 ps after routing and
 13,373 tracks of overflow on 12,903 gcell edges, 2,083 of them short of
 tracks, all on M2, M4 and M6 in the strip above the tiles. From run B every
 global route finished, with up to 53 gcell edges over the reserve and at
-most two with more wires than tracks, which detailed routing resolved. In run G the detailed router left one violation after 26
-rounds on a clock net that the route stage's clock slew repair had routed
-again, the net stayed open and extraction refused the layout.
+most two with more wires than tracks, which detailed routing resolved. In runs G and H the detailed router left one violation after
+26 rounds, an open on M1 of a clock net that the route stage's clock slew
+repair had routed again, and in run I two opens and two M6 spacing
+violations; extraction refused each layout. A wider and lower block (H) and
+deep nets free to turn on M2 and M3 (I) changed the global route's slack by
+-6 and +56 ps against F, but neither reached a routed result.
 
 Capacity at the mouth
 ~~~~~~~~~~~~~~~~~~~~~
@@ -376,9 +395,8 @@ nets leave a mouth northward and turn there, the horizontal layers above
 the mouths were 85 to 98% used, and about one channel net in eight, the
 coefficient nets into tiles 2 and 3 and the strip's own transport hops ran
 long. The best layout, run F, read -78.7 ps at the ECO stage against
-release 1.4's +27.0 ps. Lowering the reserve on M2 and M3 (run G) cut the
-global route's detours no further and left the detailed router one
-violation short on a clock net.
+release 1.4's +27.0 ps. Runs G to I, each with one further change, ended with opens
+after detailed routing and gave no routed result to compare.
 
 The 24 um channel holds the W0 and R1 registers beside the pins, which the
 tile's weak outputs and short input budget need (``pin_registers.tcl``).

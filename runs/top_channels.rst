@@ -179,8 +179,12 @@ kept outside the channels). M1 is open to signals in the channels and bands
 and closed elsewhere: the rails close it over the rows, and obstructions
 close the areas without rows. The obstructions touch the rails, and the
 route stage's rule check marks 46 to 52 shorts and end-of-line keep-outs
-between rail and obstruction, none in signal metal. Runs G to I kept them
-0.045 um clear of the rails, which removed the marks, but each of the three
+between rail and obstruction, none in signal metal. In run F they were 44 shorts and 2
+keep-outs on M1, at the rails' ends along the bank band's south edge (y =
+198.99 um), the core's north edge (y = 368.82 um), the bands' corners (for
+example x = 241.43 um, y = 167.13 um) and the rows beside the tile row's
+ends. Runs G to I kept the obstructions 0.045 um clear of the rails, which
+removed the marks, but each of the three
 then left one to four violations after detailed routing, opens among them,
 so the change was not kept. The margin below
 the tile row is closed up to the tiles. M1 is priced at 31 ohm and 0.20 fF

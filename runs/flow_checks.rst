@@ -50,6 +50,14 @@ One tap cell or one row placed in a plain channel fails it in the same way.
 These copies also fail the keep-out and scan flop checks, because the moved
 tiles cover cells and the removed cells include flops.
 
+The tile's floorplan stage, which now takes the fixed outline from the
+tile's settings, was run with the limit on the cells' share of the core
+set to 65% in place of 67%. It stopped with an error, and make with exit
+status 2::
+
+  floorplan: cells 8393.0 um2, core 79.218 x 160.650 um (595 rows of 1467 sites), die 81.378 x 162.810 um, utilization 65.9%
+  Error: floorplan.tcl, 3 floorplan: the cells fill 65.95% of the fixed core, over 65%
+
 On the unbroken runs both checks pass. Not seen to fail yet: the macro check,
 which needs a level with macros, and ``check_power_grid``, which passed on the
 DEF without supply connections because it judges the grid's shapes only.

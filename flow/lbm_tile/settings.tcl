@@ -1,6 +1,9 @@
 # floorplan
-set utilization 0.66
-set aspect_ratio 2.0
+# The outline was fixed at RTL freeze from the first synthesis at 66%. The
+# floorplan stage fails if the cells would fill more of the core than the
+# utilization check's tolerance allows.
+set die_size {81.378 162.81}
+set max_utilization 0.67
 set core_margin 1.08
 set macro_masters {}
 set macro_halo {2.0 2.0}

@@ -180,6 +180,35 @@ The tile routes on M1 to M6 and carries its grid up to horizontal M6 straps
 (0.288 um wide, VDD and VSS alternating every 2.7 um), which are its supply
 pins.
 
+Tile pins
+---------
+
+With the pins spread over the edges, as in release 1.4, the ``f_in`` and
+``f_out`` pins run from 2.26 to 160.56 um up the tile's west and east
+edges, and a net in a channel between tiles starts up to 160 um below the
+mouth. With ``data_pin_band`` set in the tile's settings, the data pins
+stand in a band at the north end of each side edge instead, so that a
+plain channel's nets stay short. The pins keep their edges and their order
+(``f_in_valid`` and ``f_out_valid`` lowest, then bit 0 upward), and bit k of
+``f_in`` stays on the same M4 track as bit k of ``f_out``, so that each
+direction still crosses the tile in one band.
+
+The band's depth follows from the pin pitch. A pin takes every third M4
+track (0.144 um at the 0.048 um pitch), which leaves two free tracks
+between neighbours for the jogs of the top's wires and the tile's own. The
+305 pins of an edge then take 43.9 um, from 116.988 to 160.764 um, with
+the top pin 2.0 um below the tile's north edge. The tile stands 1.104 um
+above the die's south edge in the top, a whole number of M4 pitches, so its
+M4 tracks are the top's. A channel net leaves its pin on M4 and turns north
+on a vertical track of its own, 610 of the 849 to 851 that a 12 um
+channel offers at its mouth (run record Top: the channels between the
+tiles, fourth attempt). The deepest pin lies 45.8 um below the mouth, so a channel net
+runs about 50 um to its cell over the mouth, and needs no repeater.
+
+The north edge's 266 pins stand on every fifth M5 track (0.24 um), centred
+on the edge from 8.892 to 72.492 um, which keeps them 8.9 um clear of the
+tile's corners, where the cells of the channels stand over the mouths.
+
 Wire reach in one cycle
 -----------------------
 

@@ -5,9 +5,19 @@
 set die_size {81.378 162.81}
 set max_utilization 0.67
 set core_margin 1.08
+
 set macro_masters {}
 set macro_halo {2.0 2.0}
 set tap_distance 25
+
+# pins
+# With the band on, the data pins stand at the north end of the west and east
+# edges, so that the nets of a plain channel between tiles stay short (the
+# floorplan document, section Tile pins). Off, they are spread over the whole
+# edge as in release 1.4.
+set data_pin_band 0
+set data_pin_step 3
+set north_pin_step 5
 
 # routing layers
 set min_route_layer M2

@@ -91,3 +91,46 @@ foreach direction {HORIZONTAL VERTICAL} {
   }
 }
 close $out
+
+# demand over free capacity of the bins inside REGION (x0 y0 x1 y1 in um)
+if {[info exists ::env(REGION)]} {
+  lassign [lmap value $::env(REGION) {ord::microns_to_dbu $value}] rx0 ry0 rx1 ry1
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  foreach direction {HORIZONTAL VERTICAL} {
+    set ratios {}
+    for {set by 0} {$by < $height} {incr by} {
+      set y0 [lindex $ys [expr {$by * $bin}]]
+      set y1 [lindex $ys [expr {min($rows, ($by + 1) * $bin)}]]
+      if {$y0 < $ry0 || $y1 > $ry1} continue
+      for {set bx 0} {$bx < $width} {incr bx} {
+        set x0 [lindex $xs [expr {$bx * $bin}]]
+        set x1 [lindex $xs [expr {min($columns, ($bx + 1) * $bin)}]]
+        if {$x0 < $rx0 || $x1 > $rx1} continue
+        lassign [dict get $bins $direction,$bx,$by] capacity usage
+        set taken 0
+        if {[dict exists $base $direction,$bx,$by]} {
+          set taken [lindex [dict get $base $direction,$bx,$by] 1]
+        }
+        set free [expr {$capacity - $taken}]
+        if {$free > 0} {
+          lappend ratios [expr {double($usage - $taken) / $free}]
+        }
+      }
+    }
+    if {![llength $ratios]} {
+      error "region: no whole bin of $bin gcells inside $::env(REGION)"
+    }
+    set sorted [lsort -real $ratios]
+    set count [llength $sorted]
+    set over90 0
+    set over100 0
+    foreach ratio $sorted {
+      if {$ratio >= 0.9} {incr over90}
+      if {$ratio >= 1.0} {incr over100}
+    }
+    puts [format "region: %s %d bins, mean %.1f%%, median %.1f%%, worst %.1f%%, %d at 90%% or more, %d at 100%% or more" \
+      [string tolower $direction] $count [expr {100.0 * [tcl::mathop::+ {*}$sorted] / $count}] \
+      [expr {100.0 * [lindex $sorted [expr {$count / 2}]]}] [expr {100.0 * [lindex $sorted end]}] $over90 $over100]
+  }
+}

@@ -7,6 +7,20 @@ foreach {layers adjustment} $route_adjustments {
 global_route -congestion_report_file $::env(OUTPUT)_congestion.rpt
 detailed_route -output_drc $::env(OUTPUT)_drc.rpt -verbose 1
 
+# The router can stop with a few knots left after its rounds. A further call
+# starts from its wires, so it is given up to two more.
+for {set call 2} {$call <= 3} {incr call} {
+  if {![file exists $::env(OUTPUT)_drc.rpt]} {
+    error "route: the router wrote no $::env(OUTPUT)_drc.rpt"
+  }
+  set report [open $::env(OUTPUT)_drc.rpt]
+  set left [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  if {!$left} break
+  puts "route: $left violations left, detailed routing call $call"
+  detailed_route -output_drc $::env(OUTPUT)_drc.rpt -verbose 1
+}
+
 # The stages' own repair works on estimated wires. Once the design is
 # routed, timing is repaired on extracted wires by the tools' own round of
 # repair and rerouting. Timing sees extracted wires only through a SPEF.

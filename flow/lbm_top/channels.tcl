@@ -2,7 +2,8 @@
 # The grid builder runs the core grid's straps through the channels, where no
 # cell is left for them to feed. Shapes and vias up to M7 are taken out of
 # each channel and of the band above its mouth, and straps that go on north
-# are cut at the band's top.
+# are cut at the band's top. M1 is kept to the channels by the routing
+# layers of the nets (flow/lbm_top/net_layers.tcl).
 set block [ord::get_db_block]
 set tech [$block getTech]
 set top_level [[$tech findLayer $max_route_layer] getRoutingLevel]
@@ -87,75 +88,3 @@ while {[incr passes] <= 8} {
   if {$removed == $before} break
 }
 puts "channels: $removed supply shapes taken out, $cut pieces outside the channels kept"
-
-# M1 closed outside the channels and bands
-# The rails close M1 over the rows. Everywhere else that holds no row, an
-# obstruction closes it, so that only the channel nets can run on it.
-set m1 [$tech findLayer M1]
-set open [concat $channels $bands]
-set levels {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend levels [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
-}
-set strips {}
-foreach y0 [lsort -integer [dict keys $levels]] {
-  set spans [lsort -integer -index 0 [dict get $levels $y0]]
-  set y1 [lindex $spans 0 2]
-  set gaps {}
-  set x [$die xMin]
-  foreach span $spans {
-    lassign $span x0 x1
-    if {$x0 > $x} {
-      lappend gaps $x $x0
-    }
-    set x [expr {max($x, $x1)}]
-  }
-  if {$x < [$die xMax]} {
-    lappend gaps $x [$die xMax]
-  }
-  foreach box $open {
-    lassign $box ox0 oy0 ox1 oy1
-    if {$oy1 <= $y0 || $oy0 >= $y1} continue
-    set kept {}
-    foreach {x0 x1} $gaps {
-      if {$ox1 <= $x0 || $ox0 >= $x1} {
-        lappend kept $x0 $x1
-        continue
-      }
-      if {$ox0 > $x0} {
-        lappend kept $x0 $ox0
-      }
-      if {$ox1 < $x1} {
-        lappend kept $ox1 $x1
-      }
-    }
-    set gaps $kept
-  }
-  lappend strips [list $y0 $y1 $gaps]
-}
-
-# strips of equal gaps merged upward, then the die's edges below and above
-# the rows
-set obstructions 0
-set previous {}
-foreach strip [concat $strips [list {{} {} {}}]] {
-  lassign $strip y0 y1 gaps
-  if {[llength $previous]} {
-    lassign $previous py0 py1 pgaps
-    if {$gaps eq $pgaps && $y0 == $py1} {
-      set previous [list $py0 $y1 $gaps]
-      continue
-    }
-    foreach {x0 x1} $pgaps {
-      odb::dbObstruction_create $block $m1 $x0 $py0 $x1 $py1
-      incr obstructions
-    }
-  }
-  set previous $strip
-}
-set rows_bottom [lindex $strips 0 0]
-set rows_top [lindex $strips end 1]
-odb::dbObstruction_create $block $m1 [$die xMin] [$die yMin] [$die xMax] $rows_bottom
-odb::dbObstruction_create $block $m1 [$die xMin] $rows_top [$die xMax] [$die yMax]
-puts "channels: M1 closed by [expr {$obstructions + 2}] obstructions outside the channels"

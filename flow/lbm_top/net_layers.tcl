@@ -1,14 +1,10 @@
 # nets of the plain channels
 # A channel has no row for a repeater, and a repair buffer there is legalized
-# to the nearest row, west of the tile row or in the strip, which turns a
-# 160 um net into one of 400 um or more. The channel nets are therefore left
-# unbuffered between the tile pin and its register north of the mouth. A net
-# whose pin lies deep in the channel keeps to the upper layers for its run to
-# the mouth, since M1 and M3 would give it kilohms; the nets of the pins near
-# the mouth may take M1 as well.
+# to the nearest row, west of the tile row or in the strip. The channel nets
+# are therefore left unbuffered between the tile pin and its cell over the
+# mouth, at most the depth of the tile's pin band below it.
 if {$plain_channels} {
   set block [ord::get_db_block]
-  set long_run [ord::microns_to_dbu $channel_long_run]
   set pin_reach [ord::microns_to_dbu 1.0]
   set tile_boxes {}
   foreach inst [$block getInsts] {
@@ -22,8 +18,7 @@ if {$plain_channels} {
     lappend channels [[lindex $left 0] xMax] [[lindex $right 0] xMin]
   }
 
-  set deep {}
-  set shallow {}
+  set nets {}
   set pins {}
   foreach tile $tile_boxes {
     lassign $tile box inst
@@ -40,15 +35,34 @@ if {$plain_channels} {
       }
       if {!$in_channel} continue
       lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {[$box yMax] - ([$pin yMin] + [$pin yMax]) / 2 > $long_run} {
-        lappend deep $net
-      } else {
-        lappend shallow $net
-      }
+      lappend nets $net
     }
   }
-  route_nets_on $channel_deep_layers $deep
-  route_nets_on $channel_shallow_layers $shallow
+  route_nets_on $channel_layers $nets
   set_dont_touch [get_nets -of_objects $pins]
-  puts "channel nets: [llength $deep] on $channel_deep_layers, [llength $shallow] on $channel_shallow_layers, all unbuffered"
+  puts "channel nets: [llength $nets] on $channel_layers, unbuffered"
+
+  # M1 outside the channels and the bands above their mouths
+  # The rails close M1 over the rows. Global routing is given no M1 anywhere
+  # else, so that only the channel nets take it, because obstructions there
+  # would meet the rails' ends, which the router's rule check marks. The
+  # regions stop one gcell short of each channel and band.
+  set die [$block getDieArea]
+  set halo_x [ord::microns_to_dbu [lindex $macro_halo 0]]
+  set gap [ord::microns_to_dbu 0.6]
+  set tile_top [[lindex $tile_boxes 0 0] yMax]
+  set band_top [expr {$tile_top + [ord::microns_to_dbu $channel_band]}]
+  set regions [list [list [$die xMin] [expr {$band_top + $gap}] [$die xMax] [$die yMax]]]
+  foreach {y0 y1 widen} [list [$die yMin] $tile_top 0 $tile_top [expr {$band_top + $gap}] $halo_x] {
+    set x [$die xMin]
+    foreach {west east} $channels {
+      lappend regions [list $x $y0 [expr {$west - $widen - $gap}] $y1]
+      set x [expr {$east + $widen + $gap}]
+    }
+    lappend regions [list $x $y0 [$die xMax] $y1]
+  }
+  foreach region $regions {
+    set_global_routing_region_adjustment [lmap value $region {ord::dbu_to_microns $value}] -layer M1 -adjustment 1.0
+  }
+  puts "channel nets: M1 taken from global routing in [llength $regions] regions outside the channels"
 }

@@ -69,50 +69,7 @@ if {[llength $moved] != $expected} {
   error "moved [llength $moved] transport registers for [dict size $tiles] tiles"
 }
 
-# cells of the plain channels' nets north of each mouth
-# Drawn toward the tile pins, they would be legalized to the nearest row,
-# west or east of the tile row. Each channel's cells are held instead in a
-# block over its mouth, above the band, the deepest pins' cells lowest.
 if {$plain_channels} {
-  lassign $channel_block block_width block_height
-  set block_width [ord::microns_to_dbu $block_width]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set block_rows [expr {[ord::microns_to_dbu $block_height] / $row_height}]
-  for {set lane 0} {$lane < $last_lane} {incr lane} {
-    set left [dict get $tiles $lane]
-    set right [dict get $tiles [expr {$lane + 1}]]
-    set cells {}
-    foreach {tile pattern} [list $left {^f_out} $right {^f_in}] {
-      set top [[$tile getBBox] yMax]
-      foreach iterm [$tile getITerms] {
-        set port [[$iterm getMTerm] getName]
-        if {![regexp $pattern $port] || [$iterm getNet] eq "NULL"} continue
-        set depth [expr {$top - [lindex [pin_centre $tile $port] 1]}]
-        foreach other [[$iterm getNet] getITerms] {
-          set cell [$other getInst]
-          if {[[$cell getMaster] getName] eq $tile_master || [dict exists $cells $cell]} continue
-          dict set cells $cell $depth
-        }
-      }
-    }
-    set order [lsort -integer -decreasing -stride 2 -index 1 $cells]
-    set count [dict size $cells]
-    set columns [expr {($count + $block_rows - 1) / $block_rows}]
-    set pitch [expr {$block_width / $columns}]
-    set west [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin] - $block_width) / 2}]
-    set bottom [expr {[[$left getBBox] yMax] + [ord::microns_to_dbu $channel_band]}]
-    set index 0
-    foreach {cell depth} $order {
-      set x [expr {$west + ($index % $columns) * $pitch}]
-      set y [expr {$bottom + ($index / $columns) * $row_height}]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      lappend moved $cell
-      incr index
-    }
-    puts "pin registers: $count cells of channel $lane held over its mouth"
-  }
-
   # A result register takes its channel net through a buffer of its own, so
   # that the net from the buffer is free for hold repair, which the channel
   # net is not.
@@ -121,13 +78,12 @@ if {$plain_channels} {
     error "no master $channel_receiver"
   }
   set received 0
-  set receivers {}
-  foreach cell $moved {
-    if {![regexp $result_name_pattern [$cell getName]]} continue
-    set input [$cell findITerm D]
+  foreach inst [$block getInsts] {
+    if {![regexp $result_name_pattern [$inst getName]]} continue
+    set input [$inst findITerm D]
     set net [$input getNet]
     if {![$net isDoNotTouch]} continue
-    set name [$cell getName]_receiver
+    set name [$inst getName]_receiver
     set buffer [odb::dbInst_create $block $receiver $name]
     set wire [odb::dbNet_create $block ${name}_net]
     $net setDoNotTouch 0
@@ -136,20 +92,71 @@ if {$plain_channels} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $wire
     $net setDoNotTouch 1
-    $buffer setLocation {*}[$cell getLocation]
+    $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
-    lappend receivers $buffer
     incr received
   }
-  set moved [concat $moved $receivers]
   global_connect
   puts "pin registers: $received result registers take their channel nets through a buffer"
 
+  # driver and receiver of each channel net in a column over its mouth
+  # Drawn toward the tile pins, they would be legalized to the nearest row,
+  # west or east of the tile row. The column is as wide as the band above the
+  # mouth, the receivers of the west tile's results in its west half and the
+  # drivers of the east tile's inputs in its east half, the deepest pins'
+  # cells lowest. The registers behind them are placed by timing.
+  set driver_masters {}
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  for {set lane 0} {$lane < $last_lane} {incr lane} {
+    set left [dict get $tiles $lane]
+    set right [dict get $tiles [expr {$lane + 1}]]
+    set west [expr {[[$left getBBox] xMax] - $halo_x}]
+    set east [expr {[[$right getBBox] xMin] + $halo_x}]
+    set middle [expr {($west + $east) / 2}]
+    set bottom [expr {[[$left getBBox] yMax] + [ord::microns_to_dbu $channel_band]}]
+    set placed 0
+    foreach {tile pattern x0 x1} [list $left {^f_out} $west $middle $right {^f_in} $middle $east] {
+      set top [[$tile getBBox] yMax]
+      set cells {}
+      foreach iterm [$tile getITerms] {
+        set port [[$iterm getMTerm] getName]
+        if {![regexp $pattern $port] || [$iterm getNet] eq "NULL"} continue
+        set depth [expr {$top - [lindex [pin_centre $tile $port] 1]}]
+        foreach other [[$iterm getNet] getITerms] {
+          set cell [$other getInst]
+          if {[[$cell getMaster] getName] eq $tile_master || [dict exists $cells $cell]} continue
+          dict set cells $cell $depth
+          if {$pattern eq {^f_in}} {
+            dict set driver_masters $cell 1
+          }
+        }
+      }
+      set x $x0
+      set y $bottom
+      foreach {cell depth} [lsort -integer -decreasing -stride 2 -index 1 $cells] {
+        set width [[$cell getMaster] getWidth]
+        set step [expr {int(ceil($width / $channel_column_density / $site_width)) * $site_width}]
+        if {$x + $step > $x1} {
+          set x $x0
+          incr y $row_height
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend moved $cell
+        incr x $step
+        incr placed
+      }
+    }
+    puts [format "pin registers: %d cells of channel %d held over its mouth, %.3f to %.3f um high" \
+      $placed $lane [ord::dbu_to_microns $bottom] [ord::dbu_to_microns [expr {$y + $row_height}]]]
+  }
+
   # The repairs leave the channel nets and their drivers alone, so the
-  # inverters that drive the tile inputs are sized here for the channel's
-  # 200 um of wire.
+  # inverters that drive the tile inputs are sized here for the wire from
+  # the column to the band of pins.
   set sized 0
-  foreach cell $moved {
+  foreach cell [dict keys $driver_masters] {
     set master [[$cell getMaster] getName]
     if {![regexp {^INVx[0-9p]+(_ASAP7_75t_[A-Z]+)$} $master -> flavour]} continue
     set stronger [[ord::get_db] findMaster $channel_driver$flavour]

@@ -15,15 +15,15 @@ set pair_channel 14.0
 set bank_row_gap 1.08
 set tile_channel 24.0
 # Plain channels of 12 um hold no rows, cells or straps, with M1 open in them
-# and in a band above each mouth. They route, but miss the clock by about
-# 80 ps (runs/top_channels.rst, fourth attempt), so the flow keeps 24 um
-# channels with the W0 and R1 registers beside the pins. The attempt sets
-# tile_channel 12.0 and plain_channels 1.
+# and in a band above each mouth, and only each channel net's driver and
+# receiver stand in a column over the mouth. They need the tile's data pins
+# in its north band (data_pin_band in the tile's settings). With
+# plain_channels 0 the flow builds 24 um channels with the W0 and R1
+# registers beside the pins, as in release 1.4.
 set plain_channels 0
 set channel_band 3.0
-# width and height of the block over each mouth that holds its channel's
-# registers, in um
-set channel_block {80.0 6.0}
+# share of the column over each mouth that its cells fill
+set channel_column_density 0.6
 # the inverter that drives a tile input across a channel
 set channel_driver INVx6
 # the buffer through which a result register takes its channel net
@@ -69,10 +69,7 @@ set min_route_layer [expr {$plain_channels ? "M1" : "M2"}]
 # M1 at its extracted values, in kohm and fF per um
 set m1_resistance 0.031
 set m1_capacitance 0.20
-# channel nets whose pin lies more than this many um below the mouth
-set channel_long_run 100.0
-set channel_deep_layers M4-M7
-set channel_shallow_layers M1-M7
+set channel_layers M1-M7
 set max_route_layer M7
 
 # scan

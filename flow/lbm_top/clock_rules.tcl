@@ -226,8 +226,11 @@ proc marked_nets {report} {
 # routed again with the router's seeds 1, 2 and on, up to
 # $::clock_route_seeds, until a route leaves it without a marker, adds none
 # elsewhere and keeps its slew within $::clock_slew_slack ps of the limit.
-# Ends with the rule check in $drc_report; returns the number of nets
-# marked.
+# Where no seed does, the net is routed again with the seed that gave the
+# lowest slew without a marker. A seed that leaves the net open is passed
+# by, because the rule check marks no open and extraction refuses the layout
+# (one seed left a strip net open on M1 at a crowded pin). Ends with the
+# rule check in $drc_report; returns the number of nets marked.
 proc clean_clock_routes {nets limit drc_report} {
   drt::check_drc -output_file $drc_report
   set marked {}
@@ -239,37 +242,60 @@ proc clean_clock_routes {nets limit drc_report} {
   foreach net $marked {
     set others [llength [lsearch -all -inline -not -exact [marked_nets $drc_report] [$net getName]]]
     set kept 0
+    set best {}
+    set closed 0
     for {set seed 1} {$seed <= $::clock_route_seeds} {incr seed} {
-      reroute_net $net $seed $drc_report
+      set closed [reroute_net $net $seed $drc_report]
+      if {!$closed} {
+        puts "clock slew: [$net getName] routed with seed $seed: left open"
+        continue
+      }
       set names [marked_nets $drc_report]
       set slew [clock_net_slew $net]
       puts [format "clock slew: %s routed with seed %d: %d nets marked, %.1f ps" \
         [$net getName] $seed [llength $names] $slew]
-      if {[$net getName] ni $names && [llength $names] <= $others
-          && $slew <= $limit + $::clock_slew_slack} {
+      set clean [expr {[$net getName] ni $names && [llength $names] <= $others}]
+      if {$clean && $slew <= $limit + $::clock_slew_slack} {
         set kept 1
         break
+      }
+      if {$clean && (![llength $best] || $slew < [lindex $best 0])} {
+        set best [list $slew $seed]
       }
     }
     if {$kept} {
       puts "clock slew: [$net getName] kept with seed $seed"
+    } elseif {[llength $best]} {
+      set seed [lindex $best 1]
+      if {![reroute_net $net $seed $drc_report]} {
+        error "clock slew: [$net getName] left open with seed $seed, which had closed it before"
+      }
+      puts [format "clock slew: %s kept with seed %d, %.1f ps, the lowest without a marker" \
+        [$net getName] $seed [clock_net_slew $net]]
     } else {
       puts "clock slew: [$net getName] found no route within $::clock_route_seeds seeds"
+      if {!$closed} {
+        error "clock slew: [$net getName] is left open"
+      }
     }
   }
   return [llength [marked_nets $drc_report]]
 }
 
+# returns 0 where extraction refuses the route, as it does an open net
 proc reroute_net {net seed drc_report} {
   global_route -start_incremental
   destroy_wire $net
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 0 -or_seed $seed
   drt::check_drc -output_file $drc_report
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  if {[catch {extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules}]} {
+    return 0
+  }
   write_spef $::clock_spef
   read_spef $::clock_spef
   read_sdc_against_tree
+  return 1
 }
 
 # On extracted wires, in rounds: every tree net with a pin over the limit

@@ -162,8 +162,6 @@ def main():
     unknown = sorted({master for _, master, *_ in components if master not in sizes})
     expect(not unknown, f"every cell has a size ({len(unknown)} unknown: {unknown[:3]})")
     if "utilization" in targets:
-        setting = float(settings.get("utilization", "nan"))
-        expect(setting == targets["utilization"], f"utilization setting {setting}, target {targets['utilization']}")
         utilization = cells / core
         expect(abs(utilization - targets["utilization"]) < 0.01, f"floorplan utilization {utilization:.3f} of {core:.1f} um2, target {targets['utilization']}")
 

@@ -99,7 +99,10 @@ set clock_upper_layers M6-M7
 set clock_leaf_layers M4-M7
 # seeds of the router tried on a wide clock net left with a marker, and
 # how far over the slew limit its route may stay (flow/lbm_top/clock_rules.tcl)
-set clock_route_seeds 16
+# Each seed routes the whole top again, 2 to 4 minutes. Where the wide rule
+# makes a net slower, no seed meets the limit, and the next round takes the
+# rule back.
+set clock_route_seeds 4
 set clock_slew_slack 2.0
 
 # setup slack that the ECO stage's last repair aims at beyond its reading of

@@ -331,13 +331,9 @@ proc repair_clock_slew {limit rounds spef drc_report} {
           puts [format "clock slew: round %d %s %.1f ps with the wide rule: split" $round $name $slew]
           lappend splits $net
           dict set tried $name [list $before $rule split]
-        } elseif {$slew > $limit && $state eq "back"} {
-          # slower with the wide rule, so its loads are split instead
-          puts [format "clock slew: round %d %s %.1f ps with its rule taken back: split" $round $name $slew]
-          lappend splits $net
-          dict set tried $name [list $before $rule split]
         } elseif {$slew > $limit} {
-          puts [format "clock slew: round %d %s %.1f ps, left (split already)" $round $name $slew]
+          puts [format "clock slew: round %d %s %.1f ps, left (%s)" $round $name $slew \
+            [expr {$state eq "split" ? "split already" : "slower when wide"}]]
         }
         continue
       }

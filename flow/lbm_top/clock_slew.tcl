@@ -7,5 +7,5 @@
 # that the ECO stage then changed were already over the limit here (94.7,
 # 78.4 and 77.2 ps) and rerouting left them so (runs/top_clock_trunk.rst).
 source flow/lbm_top/clock_rules.tcl
-set open [repair_clock_slew $clock_slew_limit 4 $::env(OUTPUT).spef $::env(OUTPUT)_clock_drc.rpt]
+set open [repair_clock_slew $clock_slew_limit 3 $::env(OUTPUT).spef $::env(OUTPUT)_clock_drc.rpt]
 puts "clock slew: $open clock nets over $clock_slew_limit ps after the route stage's repair"

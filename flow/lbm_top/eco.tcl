@@ -3,7 +3,7 @@
 # (flow/lbm_top/clock_rules.tcl). The router's rule check of the result
 # replaces the repair's in the stage's DRC report.
 source flow/lbm_top/clock_rules.tcl
-repair_clock_slew $clock_slew_limit 4 $::env(OUTPUT)_clock.spef $::env(OUTPUT)_drc.rpt
+repair_clock_slew $clock_slew_limit 3 $::env(OUTPUT)_clock.spef $::env(OUTPUT)_drc.rpt
 
 # The grid's M8 and M9 mesh carries no signals, so it is reinforced on the
 # routed database, where it cannot move placement or routing: the straps are

@@ -5,4 +5,4 @@
 # 2.1 ps at sign-off. The ECO stage's end checks the slew again, since the
 # timing repair can move clock pins too.
 source flow/lbm_top/clock_rules.tcl
-repair_clock_slew $clock_slew_limit 4 $::env(OUTPUT)_clock.spef $::env(OUTPUT)_drc.rpt
+repair_clock_slew $clock_slew_limit 3 $::env(OUTPUT)_clock.spef $::env(OUTPUT)_drc.rpt

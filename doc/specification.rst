@@ -483,11 +483,11 @@ edges, and plain channels between tiles are at most 12 um. The floorplan
 document gives the outline, the placement of the banks, the tiles and the
 strips, and the pin order.
 
-The tile is 1:2 (width to height) at 66% utilization, and its size follows
-from its cell area. The plan of 6,000 um2 of cells gave about 68 by 136 um.
-The first synthesis gave 8,393 um2 with every flip-flop counted as its scan
-version, which puts the tile's die at 81.4 by 162.8 um. Data flows west to
-east inside it.
+The tile is 1:2 (width to height) at 66% utilization. The plan of 6,000 um2
+of cells gave about 68 by 136 um. The first synthesis gave 8,393 um2 with
+every flip-flop counted as its scan version, which put the tile's die at
+81.378 by 162.81 um, and that outline was fixed at RTL freeze. Data flows
+west to east inside it.
 
 ===== =======================================================================
 Edge  Pins

@@ -84,4 +84,11 @@ top_channels (D)      050ef93   route       -106.1    -10,064    +8.3    0      
 top_channels (F)      050ef93   grt         -236.5    -28,358    -28.9   2         not run   not read
 top_channels (F)      050ef93   route       -80.8     -8,978     +5.4    0         0         not read
 top_channels (F)      050ef93   eco         -78.7     -8,217     +7.0    0         0         not read
+top_channels (T1)     80f5a1e   grt         -31.9     -56        +9.1    0         not run   not read
+top_channels (T2)     80f5a1e   grt         -82.1     -462       -0.0    0         not run   not read
+top_channels (T2)     80f5a1e   route       +0.4      0          +6.0    0         0         not read
+top_channels (T2)     894c4c0   eco         +14.5     0          +12.3   0         0         not read
+top_channels (T3)     e84afb8   route       +1.4      0          +6.4    0         0         not read
+top_channels (T3)     e84afb8   eco         stopped   not read   not     0         2 opens   not read
+                                                                 read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

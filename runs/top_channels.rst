@@ -409,3 +409,313 @@ or their repeaters near the pins, which a plain channel does not give, or
 the tile's ``f_in`` and ``f_out`` pins on its north edge, where the
 architecture places them on the west and east edges. Release 1.4 stays the
 signed-off layout, and the item stays in ``signoff/pending``.
+
+Fifth attempt: the tile's data pins in a north band
+---------------------------------------------------
+
+The fifth attempt changes the tile and the strip, not only the channel. In
+the tile's mode ``data_pin_band`` the ``f_in`` and ``f_out`` pins stand on
+every third M4 track in a band at the north end of the side edges, from
+116.988 to 160.764 um, bit k of each on one track, and the north pins on
+every fifth M5 track from 8.892 to 72.492 um (Floorplan, section Tile
+pins). No RTL, budget or load of the tile changed. In the top's mode
+``plain_channels`` only each channel net's own driver (305 ``INVx6``) and
+receiver (305 ``BUFx2``, the result registers' hold buffers) stand in a
+column over the mouth, as wide as the band above it (14.1 um) and 12 rows
+high, from 166.914 to 170.154 um, filled to 60%. The W0 and R1 registers
+behind them are placed by timing, with repeaters in the strip's rows. No
+channel net lies deeper than 45.8 um, so the layer ranges by pin depth of
+the fourth attempt are dropped, and every channel net may use M1 to M7.
+The runs were made in copies of the project at commits 309ccd8 to e84afb8
+with both modes on and their own build folders, at eight threads.
+
+The tile in the mode
+~~~~~~~~~~~~~~~~~~~~
+
+The tile was built through the recovery stage in the mode and signed off
+without ``--record`` (``signoff run``, the tile's configuration, on its
+GDS):
+
+======================== ======================= ========================
+Figure                   Release 1.4 (ced9530)   Pin band
+======================== ======================= ========================
+setup slack, SS          +11.2 ps                +17.25 ps
+hold slack, FF           +5.6 ps                 +4.03 ps
+IR drop, worst supply    0.54%                   0.60% / 0.63%
+latency                  12                      12
+SLVT / RVT cells         10.89% / 68.16%         11.03% / 66.50%
+leakage at TT            75.3 uW                 79.4 uW
+wire length              251,450 um              262,012 um
+======================== ======================= ========================
+
+Every check passed but ``record``, which compares the figures with those
+recorded for release 1.4 and failed on the wire length (262,012 um, 4.2%
+over the recorded 251,450 um, against a tolerance of 5,030 um)::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail wire_length_um: 2.6201e+05, recorded as 2.5145e+05 (within 5.03e+03)
+    SIGNOFF FAIL lbm_tile (not signed off): 26 passed; failed: record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+Before its routing was judged, the placed tile's cell density (cells over
+rows, taps and fill left out) and its global route were read in the bands.
+The cells fill 70.0% and 70.6% of the rows in the west and east bands (10
+um wide), against 67.9% over the core and 66.6% and 67.2% in the same
+windows of release 1.4. Over the one-net route's capacity, global routing
+used on average 46.3% and 42.3% of the vertical tracks in the bands (worst
+bins 91.8% and 98.1%, none at 100%), against 32.1% and 21.1% in release
+1.4, and the tile routed with no violation.
+
+.. image:: tile_band_place.png
+   :width: 300
+
+.. image:: tile_band_grt.png
+
+.. image:: tile_band_final.png
+   :width: 300
+
+The tile in the mode (81.378 x 162.81 um), placed, its global route's
+demand over free capacity per 5 gcell bin (horizontal layers above,
+vertical below, colours as in the top's map below), and routed, its data
+pins in the bands at the top of the west and east edges.
+
+Global route on the new tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two trials ran from the floorplan to global routing on the new tile. T1
+ran the scripts of commit 80f5a1e with the fourth attempt's M1 obstructions
+(commit e473594) in place of the region adjustments, and T2 the scripts of
+commit 80f5a1e, which keep M1 to the channels by global-route region
+adjustments (see below). T2 was then carried through routing and the ECO
+stage. Strip bins
+are the 10 x 10 gcell bins between the tile tops and the bank band (x = 50
+to 447 um, y = 164 to 199.5 um), horizontal layers, global-route demand
+over the capacity that a one-net route of the same database leaves
+(``scripts/congestion_map.tcl`` with ``REGION``):
+
+=== =============================== ======= ======= ================= ====== ====== ========
+Run What changed                    Place   CTS     Global route      Strip  Strip  Strip
+                                    WNS     WNS     WNS (TNS), ps     mean   worst  bins at
+                                    (ps)    (ps)                                    100%
+=== =============================== ======= ======= ================= ====== ====== ========
+T1  band tile, column of drivers    +40.7   +8.7    -31.9 (-56)       77.3%  98.0%  0
+    and receivers, M1 obstructions
+T2  as T1, M1 by region             +36.0   +13.6   -82.1 (-462)      78.0%  97.1%  0
+    adjustments
+F   fourth attempt, run F           +38.5   +5.7    -236.5 (-28,358)  79.0%  97.6%  0
+1.4 release 1.4, commit ced9530     +31.3   +11.4   -94.1 (-696)      85.1%  107.6% 45
+=== =============================== ======= ======= ================= ====== ====== ========
+
+T1 and T2 differ only in how M1 is closed, and their worst paths differ in
+kind: T1's were W1 write data registers, one tile input and three
+coefficient inputs of tile 3, T2's a pair's enable, the unload's group word
+and tile 0's reset, none through a channel. At global
+route T2's hold was -0.03 ps at one SRAM's write data (pair 6) and +4.43 ps
+at FF on the result registers behind the channel nets' receivers (the
+worst of 1,216), so the receivers were kept. The channel nets, read from
+the pins' and cells' positions and the router's ``report_wire_length`` on
+T2's global route:
+
+====== ===== ========= ===================== ====================== ==========
+Nets   Count Deepest   Pin to cell,          Global route length,   Over 1.5x
+             pin (um)  Manhattan, median     median and longest     Manhattan
+                       and longest (um)      (um)
+====== ===== ========= ===================== ====================== ==========
+f_in   915   45.8      32.3, 56.2            37.0, 63.3             9
+f_out  915   45.8      32.5, 51.8            36.5, 70.7             16
+====== ===== ========= ===================== ====================== ==========
+
+In run F, 221 of 912 channel nets ran more than 1.5 times their Manhattan
+length, the longest 361 um. On T1's global route the slowest slew at a tile
+input was 114 ps and at a receiver 128 ps (``scripts/channel_ports.tcl``;
+run F after routing: 566 and 636 ps).
+
+Capacity at the mouth, on T2's gcell row from 163.59 to 164.16 um, read as
+in the fourth attempt (blocked and reserve from a one-net route of the
+clock tree stage's database):
+
+======= ===== ====== ========== ===== ==============
+Channel Layer Tracks Blocked    Free  In use at
+                     and        for   global route
+                     reserve    nets
+======= ===== ====== ========== ===== ==============
+0       M1    348    101        247   174
+0       M3    348    101        247   194
+0       M5    261    57         204   151
+0       M7    196    44         152   124
+0       all   1,153  303        850   643
+1       all   1,155  302        853   638
+2       all   1,153  303        850   623
+======= ===== ====== ========== ===== ==============
+
+Global routing filled 73 to 76% of the free tracks at each mouth. The first
+global route of T2's clock tree stage database, with the router's report:
+
+===== ============ ============ ====== ================
+Layer Capacity     Demand       Use    Edges over the
+                                       reserve
+===== ============ ============ ====== ================
+M1    243,715      23,983       9.8%   4
+M2    3,392,830    354,654      10.5%  51
+M3    4,153,078    674,404      16.2%  27
+M4    3,488,897    574,614      16.5%  15
+M5    4,602,252    501,211      10.9%  8
+M6    3,786,682    917,489      24.2%  31
+M7    4,010,841    469,295      11.7%  4
+===== ============ ============ ====== ================
+
+Every edge over the reserve had free tracks. The grt stage's final route
+left 197 gcell edges over the reserve, all with free tracks (release 1.4:
+5,455 entries in its congestion report, run F: 47).
+
+.. image:: top_band_grt.png
+
+Global-route demand over free capacity per 5.7 um bin, horizontal layers
+above and vertical below (T2; grey blocked, dark empty, then green, yellow
+and red from 100%).
+
+M1 outside the channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the fourth attempt obstructions closed M1 where there is no row, and the
+route stage's rule check marked 44 shorts and 2 end-of-line keep-outs where
+they met the rails' ends. Kept clear of the rails (runs G to I), they gave
+opens instead. The fifth attempt draws no M1 obstruction. Global routing is
+given no M1 capacity outside the channels and the bands above their mouths
+(region adjustments of 1.0 on M1 in nine rectangles, each stopping 0.6 um
+short of a channel or band, set with the channel nets' layers in
+``flow/lbm_top/net_layers.tcl`` so that every layout stage has them), and
+the rails close it over the rows. Detailed routing put 9,697 um of M1 in
+the design (run F: 2,544 um).
+
+The open of runs G to I was found again in T2, without obstructions, so it
+comes from the clock slew repair's reroutes rather than from them. At the end of the ECO stage the repair
+gave ``clknet_6_3_0_clk`` the wide rule, the router left a marker on it,
+and the net was routed again with the router's seeds. Seeds 1 to 4 gave
+94.7 to 98.1 ps, over the limit, and seed 5 left it open on M1 at a crowded
+pin in the strip (327.55, 189.41 um). The router counted the open among
+the violations it left, but its rule check, which the repair reads, marks
+no open, and the extraction that followed refused the layout with
+``clknet_6_3_0_clk`` open, which stopped the stage::
+
+    clock slew: clknet_6_3_0_clk routed with seed 3: 1 nets marked, 94.7 ps
+    clock slew: clknet_6_3_0_clk routed with seed 4: 0 nets marked, 96.0 ps
+
+The repair now passes by a seed whose route extraction refuses, and where
+no seed gives a route without a marker within the slew limit it routes the
+net again with the seed that gave the lowest slew without a marker
+(``flow/lbm_top/clock_rules.tcl``). Release 1.4's layouts never called the
+seeds, and rebuild unchanged.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The first call of the detailed router on T2 ended after 30 rounds with one
+short on M6 at (150.65, 166.59 um), where more nets met than the tracks
+held, at the top of
+channel 0's band, below the column's receivers. The router's note says
+that a further call goes on from its wires, and the route stage now calls
+it again while violations are left (up to three calls,
+``flow/common/route.tcl``). The second call cleared the short in two
+rounds, and the route stage's rule check after the clock slew repair and
+the timing repair found no violation. Release 1.4's route stages leave no
+violation after the first call and rebuild unchanged.
+
+.. image:: top_band_place.png
+
+.. image:: top_band_route.png
+
+Channel 0's mouth in T2, placed and routed (x = 110 to 200 um, y = 140 to
+200 um): the plain channel between tiles 0 and 1, the band above it
+without rows, and the column of the channel's drivers and receivers above
+the band.
+
+Timing
+~~~~~~
+
+T2 after routing and after the ECO stage (four router seeds, see below),
+timed at SS on each stage's own extraction:
+
+=================================== ============= =============
+Endpoints                           Route stage   ECO stage
+                                    worst (ps)    worst (ps)
+=================================== ============= =============
+tile coefficient inputs (``coef``)  +0.8          +19.8
+tile data inputs (``f_in``)         +22.6         +21.3
+R1 registers                        +3.4          +22.9
+W0 result registers                 +1.5          +29.5
+WT registers                        +60.5         +74.1
+W1 write data registers             +0.5          +23.4
+unload gather registers             +0.4          +23.0
+others                              +10.7         +13.1
+=================================== ============= =============
+
+No endpoint failed after routing: +0.38 ps setup and +6.04 ps hold (release
+1.4: +1.0 ps there, run F -80.8 ps). The ECO stage's
+first session changed nothing. In its second, the clock slew repair ahead
+of the last timing repair gave ``clkbuf_5_4_0_clk`` a BUFx24, which found
+no free site nearer than 19.3 um in the strip, and the stage read -59.46 ps
+before its last repair and +14.52 ps (TNS 0) and +12.34 ps of hold after
+it (release 1.4: +27.0 ps). The recovery stage, on OpenROAD's extraction,
+read +15.92 ps and +11.12 ps of hold and swapped nothing below its 18 ps
+margin (release 1.4: +30.21 ps before recovery).
+
+The clock plan was missed. The clock slew repair at the end of the ECO
+stage left two tree nets over the 75 ps that the flow holds them to,
+``clknet_6_3_0_clk`` at 75.5 ps and ``clknet_7_9_0_clk`` at 93.0 ps, the
+second over the plan's 80 ps. On both the wide rule made the net slower
+(95.7 against 79.6 ps, 95.0 against 93.0 ps), so the repair took it back
+and left the net. The route stage had already left ``clknet_7_9_0_clk`` at
+92.9 ps. The ECO stage's clock repair routed the whole top again for each
+router seed, 2 to 4 minutes a seed, and with 16 seeds the stage ran for
+over half an hour, so the flow now tries four (commit 894c4c0).
+
+Run T3 (commit e84afb8) split the loads of a net whose wide rule had been
+taken back and gave each repair a fourth round. The route stage then split
+``clknet_7_9_0_clk`` and ``clknet_6_5_0_clk``, upsized the root's driver
+after ``clknet_0_clk`` reached 237.7 ps, and still left two nets over the
+limit, and in the ECO stage a split and two upsized drivers moved the
+overflow up the tree (``clknet_3_1__f_clk`` at 88.4 ps in round four). That
+round's routing left two clock nets open on M1 at crowded pins of the strip
+(130.18, 198.59 and 263.77, 164.84 um), ``clknet_2_0_0_clk`` and
+``clknet_3_1__f_clk``, and extraction refused the layout, which stopped
+the stage::
+
+    clock slew: round 3 clknet_4_1_0_clk 78.4 ps with its rule taken back: split
+    clock slew: clknet_4_1_0_clk split, 2 of 3 loads to clkbuf_4_1_0_clk_split
+    clock slew: round 4 clknet_3_1__f_clk 88.4 ps
+    clock slew: clkbuf_3_1__f_clk BUFx12f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+
+The change was reverted (commit 8c5d228). With both modes off, the
+committed settings rebuilt release 1.4's tile through routing and its top
+through the recovery stage byte for byte at commits 80f5a1e and e84afb8.
+What changed after 80f5a1e lies in parts of the clock slew repair that
+release 1.4's stages never reach: their logs show no router seed and no
+rule taken back.
+
+Not run on the fifth attempt: the top's sign-off, IR drop, flat timing,
+the clock tree report, and both levels' sign-off with ``--record`` and
+``--release``. T2's ECO and recovery databases were overwritten by T3 in
+the same build folder.
+
+What limits it
+~~~~~~~~~~~~~~
+
+The pin band settles what limited the fourth attempt. The channel nets are
+short (at most 76 um routed), their slews are a third of the library's
+limit, the strip's bins are no fuller than in run F and less full than in
+release 1.4, and every class of path meets timing after routing and after
+the ECO stage. What is left is the clock tree over the strip. Three tree
+nets there stay over the flow's 75 ps after the route stage, the wide rule
+makes two of them slower, and every further repair (a stronger driver, a
+split) must find sites and tracks in the strip, which is full enough that a
+BUFx24 lands 19.3 um from its place and reroutes leave clock pins open. T2
+ends with one tree net at 93.0 ps against the clock plan's 80 ps, and its
+setup margin at the ECO stage is +14.52 ps, below release 1.4's +27.0 ps
+and the +15 ps aimed at. The ECO stage's clock repair moved the tree before
+its last timing repair (-59.46 ps before that repair), but which paths hold
+the margin at +14.52 ps was not read. The
+tile in the mode is ready for sign-off. The top needs a clock repair that
+holds the tree within the plan in the strip before the mode can be
+released: the strip's tree buffers given room in the column's rows or
+padding before routing, or the tree's upper nets routed on the wide rule
+from the clock tree stage on.

@@ -686,11 +686,13 @@ the stage::
     clock slew: clkbuf_3_1__f_clk BUFx12f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
 
 The change was reverted (commit 8c5d228). With both modes off, the
-committed settings rebuilt release 1.4's tile through routing and its top
-through the recovery stage byte for byte at commits 80f5a1e and e84afb8.
-What changed after 80f5a1e lies in parts of the clock slew repair that
-release 1.4's stages never reach: their logs show no router seed and no
-rule taken back.
+committed settings rebuilt release 1.4's tile and top through the recovery
+stage byte for byte at commits 80f5a1e and e84afb8, and again in a fresh
+clone at commit bebe278 (the reverted code) from an empty build folder,
+where every DEF of both levels equalled release 1.4's. The sign-off command
+on the rebuilt tile (commit e84afb8, without ``--record``) gave SIGNOFF PASS
+with 27 checks, its record check passing 15 of 15 figures as recorded for
+release 1.4.
 
 Not run on the fifth attempt: the top's sign-off, IR drop, flat timing,
 the clock tree report, and both levels' sign-off with ``--record`` and

@@ -690,14 +690,25 @@ committed settings rebuilt release 1.4's tile and top through the recovery
 stage byte for byte at commits 80f5a1e and e84afb8, and again in a fresh
 clone at commit bebe278 (the reverted code) from an empty build folder,
 where every DEF of both levels equalled release 1.4's. The sign-off command
-on the rebuilt tile (commit e84afb8, without ``--record``) gave SIGNOFF PASS
-with 27 checks, its record check passing 15 of 15 figures as recorded for
-release 1.4.
+on the rebuild at commit e84afb8, without ``--record``, gave SIGNOFF PASS
+at both levels, with the record check passing every figure recorded for
+release 1.4::
+
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS lbm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lbm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+With both modes on at commit 8c5d228, T2 rebuilt with the same figures
+through the recovery stage (+0.38 ps after routing, +14.52 ps at the ECO
+stage, +15.92 ps and +11.12 ps of hold at the recovery stage, the same two
+tree nets over 75 ps).
 
 Not run on the fifth attempt: the top's sign-off, IR drop, flat timing,
-the clock tree report, and both levels' sign-off with ``--record`` and
-``--release``. T2's ECO and recovery databases were overwritten by T3 in
-the same build folder.
+the clock tree report, the hand-off views, and both levels' sign-off with
+``--record`` and ``--release``. The top's sign-off on the rebuilt T2 was
+started, but a rebuild of the tile's GDS in the same build folder started
+the top's stages again, and the run was stopped for time.
 
 What limits it
 ~~~~~~~~~~~~~~

@@ -53,6 +53,9 @@ module lbm_register_file #(
   logic        read_refused;
   logic        write_done;
   logic [31:0] status;
+  logic        command_write;
+  logic [15:0] timesteps_register;
+  logic [239:0] coefficient_registers;
 
   // core status
   lbm_synchronizer u_ready_sync (
@@ -112,6 +115,7 @@ module lbm_register_file #(
                          | ((is_timesteps | is_coefficient) & busy) | (is_control & command_refused);
   assign apb_pslverr = access & (apb_pwrite ? write_refused : read_refused);
   assign write_done = access & apb_pwrite & ~write_refused;
+  assign command_write = write_done & is_control & (command != 2'b00);
 
   // read data
   assign status = {21'd0, dropped, refused, error_sync, 2'd0, unload_sync, load_sync, current_sync,
@@ -124,12 +128,12 @@ module lbm_register_file #(
     if (is_status)
       apb_prdata = status;
     if (is_timesteps)
-      apb_prdata[15:0] = timesteps;
+      apb_prdata[15:0] = timesteps_register;
     if (is_completed)
       apb_prdata[15:0] = completed;
     for (int index = 0; index < 15; index++) begin
       if (is_coefficient && slot == 4'(index))
-        apb_prdata[15:0] = coefficients[16*index +: 16];
+        apb_prdata[15:0] = coefficient_registers[16*index +: 16];
     end
   end
 
@@ -147,14 +151,12 @@ module lbm_register_file #(
       refused <= 1'b0;
       dropped <= 1'b0;
       completed <= 16'd0;
-      command_unload <= 1'b0;
-    end else if (write_done && is_control && command != 2'b00) begin
+    end else if (command_write) begin
       busy <= 1'b1;
       request <= ~acknowledge_sync;
       done <= 1'b0;
       refused <= 1'b0;
       dropped <= 1'b0;
-      command_unload <= command[1];
     end else if (busy && !ready_sync) begin
       busy <= 1'b0;
       request <= 1'b0;
@@ -170,17 +172,31 @@ module lbm_register_file #(
     end
   end
 
+  // TIMESTEPS and COEF0 to COEF14 as the APB side reads and writes them
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      timesteps <= 16'd0;
-      coefficients <= '0;
+      timesteps_register <= 16'd0;
+      coefficient_registers <= '0;
     end else if (write_done) begin
       if (is_timesteps)
-        timesteps <= apb_pwdata[15:0];
+        timesteps_register <= apb_pwdata[15:0];
       for (int index = 0; index < 15; index++) begin
         if (is_coefficient && slot == 4'(index))
-          coefficients[16*index +: 16] <= apb_pwdata[15:0];
+          coefficient_registers[16*index +: 16] <= apb_pwdata[15:0];
       end
+    end
+  end
+
+  // The held data of the command crossing: a copy that the accepted CONTROL
+  // write loads and no reset clears. The core captures the kind and count
+  // when it takes the request and the coefficients one cycle later, up to
+  // three clk cycles after a register file reset has lowered the request, so
+  // the copy keeps the command as written until the next accepted command.
+  always_ff @(posedge pclk) begin
+    if (command_write) begin
+      command_unload <= command[1];
+      timesteps <= timesteps_register;
+      coefficients <= coefficient_registers;
     end
   end
 

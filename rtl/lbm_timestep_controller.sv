@@ -52,7 +52,8 @@ module lbm_timestep_controller #(
 
   // command capture
   // The coefficients are taken one cycle after the count, from a register,
-  // because they fan out wide. Their request is still high then.
+  // because they fan out wide. The register file's held copy keeps them as
+  // written until it accepts the next command, after this take.
   always_ff @(posedge clk) begin
     coefficient_take <= take;
     if (coefficient_take)

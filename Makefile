@@ -3,6 +3,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
+# make with no target builds every layout, whatever the includes define first
+.DEFAULT_GOAL := all
+
 THREADS ?= 8
 PYTHON ?= python3
 ABSTRACT_SOURCE ?= recover

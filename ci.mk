@@ -6,7 +6,7 @@
 # NEEDED in either lane and runs only if it passed.
 CI_LAYOUT_LANE ?= ci-flow-lbm_tile ci-flow-lbm_top:synth-lbm_top ci-early-lbm_top:ci-flow-lbm_top
 CI_CHECK_LANE ?= synth-lbm_top ci-lock ci-model ci-docs ci-bench-lbm_tile ci-bench-lbm_top mutant-tests reset-late-lbm_top \
-  eight-tiles-lbm_top mutant-equivalence pair-exchange \
+  reset-queued-lbm_top eight-tiles-lbm_top mutant-equivalence pair-exchange \
   ci-early-lbm_tile:ci-flow-lbm_tile equiv-lbm_tile:ci-flow-lbm_tile scan-shift-lbm_tile:ci-flow-lbm_tile \
   equiv-lbm_top:ci-flow-lbm_top scan-shift-lbm_top:ci-flow-lbm_top
 CI_CHECKS ?= lock,design,bench,mutants,coverage

@@ -344,19 +344,22 @@ does not bound.
 Directed top runs
 -----------------
 
-Two directed runs of the top stand beside the sign-off benches. Both
-simulate the RTL in four states with the SRAM model and the kit's cell
-models, as the four-state check does, and fail unless their pass line is
-printed.
+Three directed runs of the top stand beside the sign-off benches, outside
+the sign-off command. All simulate the RTL in four states with the SRAM
+model and the kit's cell models, as the four-state check does, and fail
+unless their pass line is printed.
 
-======================= ============================================== ========
-Target                  Run                                            Run time
-======================= ============================================== ========
-``reset-late-lbm_top``  ``tests/reset/lbm_top_reset_tb.sv``, 28 core   5 s
-                        resets late in a timestep
-``eight-tiles-lbm_top`` every run of the top testbench and the         13 s
-                        late-reset bench with ``N_TILES`` = 8
-======================= ============================================== ========
+========================= ============================================== ========
+Target                    Run                                            Run time
+========================= ============================================== ========
+``reset-late-lbm_top``    ``tests/reset/lbm_top_reset_tb.sv``, 28 core   5 s
+                          resets late in a timestep
+``reset-queued-lbm_top``  ``tests/reset/lbm_top_reset_queued_tb.sv``,    63 s
+                          510 APB resets as the core takes a queued
+                          command
+``eight-tiles-lbm_top``   every run of the top testbench and the         13 s
+                          late-reset bench with ``N_TILES`` = 8
+========================= ============================================== ========
 
 The late-reset bench finds the end of a timestep from the ports. Runs of
 one and of two timesteps set the length of the window in which
@@ -403,6 +406,50 @@ A copy in which the delayed valid bit has no reset at all passes. That bit
 follows tile 0's ``f_out_valid``, which the tile's reset clears one edge
 after the core's, and the 40 ns reset holds the result count at 0 for the
 remaining 57 edges.
+
+The queued-reset bench checks that a command pending at an APB reset is
+either lost or, if the core has taken it, run exactly as written. Its
+references come from the reference model, which
+``tests/reset/lbm_top_reset_queued_vectors.py`` runs before each simulation.
+Start A runs the flow scenario's load for four timesteps with its own
+coefficients, and start B runs one more timestep with coefficients for rates
+of 0.8 to 1.9. Clean runs of A and B must give both results exactly, and
+they set the length of each ``s_axis_tready`` window.
+
+The bench sweeps two cases. In the queued start, ``presetn`` is held low for
+40 ns while A runs, and start B is then written and waits behind A. A second
+40 ns APB reset is placed so that the register file takes it at a given
+offset from E1, the ``clk`` edge after which ``s_axis_tready`` rises at A's
+end. B must either be lost, with the unload equal to A's result, or run for
+one timestep's window and give B's result. In the queued unload, unload A
+runs under back-pressure while a load with ``tlast`` on beat 1216 sets
+``load_error`` and waits for A's end. After the first APB reset unload B is
+written. A's last beat is held and then taken at edge E, and the second
+reset is placed at an offset from E. B must be lost or sent whole, equal to
+the loaded sub-block, and ``load_error`` must stay set until a start of 0
+timesteps clears it. In both cases ``done`` and ``COMPLETED`` must stay 0
+after the second reset, and STATUS must show the buffer that the outcome
+leaves current.
+
+The offsets run from six ``clk`` cycles before the edge to eight after it,
+at 17 phases 40 ps apart in each cycle, because a periodic 10 ns ``pclk``
+meets a 680 ps ``clk`` at 17 phases. To reach them, ``pclk`` is held low
+once, for less than a period, 50 to 60 ns before the register file takes the
+second reset. Every case prints its outcome, and the bench prints the number
+of failed cases of each kind. ``RESET_QUEUED_OPTIONS`` passes plusargs to the
+bench, such as ``+first_cycle=0 +last_cycle=2`` for a shorter sweep.
+
+On the RTL of commit 6a91503 every case passes. B is lost where the register
+file takes the reset more than one cycle before E1 or E, and otherwise it
+runs or is sent, at every phase. On the RTL of commit 9ce9319 the bench
+fails in 51 of 510 cases. These are the 17 queued starts whose reset is
+taken between E1 + 1 and E1 + 2, where B runs one timestep with every
+coefficient 0, and the 34 queued unloads whose reset is taken within one
+cycle of E, where B is lost and ``load_error`` reads 0::
+
+    reset-queued: queued start, reset at E1 +696 ps: B ran, unload gives one timestep with zero coefficients on A's result, 1 errors
+    reset-queued: error at 1740872.836 ns: queued unload, reset at E -624 ps, after the second reset: STATUS 0000000c, expected 0000010c
+    reset-queued: 510 cases, 51 failed: queued start 17 of 255, queued unload 34 of 255
 
 Mutant tests
 ------------

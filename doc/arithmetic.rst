@@ -167,8 +167,9 @@ sum to zero and their first moments are zero by construction.
 Note that a deviation is relaxed only while its change in one of the 15
 rounded directions reaches half an LSB. Below that, the rounded changes are
 zero, and so are the four derived ones. In the uniform flow of the relaxation
-example, the magnitude of ``d_e`` falls from 779 LSB to at most 183 LSB within
-three timesteps and stays below that.
+example, with every other rate 1.0, the magnitude of ``d_e`` falls from 779
+LSB to at most 183 LSB within three timesteps and stays below that. The bound
+depends on the other rates.
 
 The coefficient for a rate ``s`` is encoded as ``RNE`` of
 ``s 2^(p_k + 15) / N'_k``, clamped to 0 to 65535. The reference model's

@@ -106,7 +106,9 @@ clk       680 ps       5.0 ns         core clock, drives the SRAMs and the tiles
 pclk      10 ns        5.0 ns         APB clock, asynchronous to ``clk``
 ========= ============ ============== ==========================================
 
-The clock uncertainty is 20 ps for setup and 8 ps for hold on both clocks in
+Either clock may run slower than its functional period within the rule of
+the interface document (Baskunchak-LBM interface, section Top ports). The
+clock uncertainty is 20 ps for setup and 8 ps for hold on both clocks in
 every mode. The block has no clock divider, PLL or generated clock. Each tile
 gates its own clock at the root of its tree, inside its macro.
 
@@ -139,11 +141,12 @@ Resets
 ========= ======================= ============================================
 Port      Minimum low time        Notes
 ========= ======================= ============================================
-rst_n     40 ns (4 ``pclk``       core reset, active low, asynchronous
-          periods, 59 ``clk``
-          periods)
-presetn   40 ns (4 ``pclk``       APB reset, active low, asynchronous
-          periods)
+rst_n     40 ns or 4 ``pclk``     core reset, active low, asynchronous
+          periods, whichever is
+          longer
+presetn   40 ns or 4 ``pclk``     APB reset, active low, asynchronous
+          periods, whichever is
+          longer
 ========= ======================= ============================================
 
 The block synchronizes each reset in its own domain with two flip-flops. The
@@ -211,8 +214,8 @@ shift       1            both at 5.0 ns
 =========== ============ =====================================
 
 Chains 0 to 43 are the tiles' own, 11 for each tile, and chain ``11 t + n``
-is chain ``n`` of tile ``t``. Chains 44 to 59 hold the top's ``clk``
-registers, and chain 60 holds its ``pclk`` registers. Each chain holds at
+is chain ``n`` of tile ``t``. Chains 44 to 62 hold the top's ``clk``
+registers, and chain 63 holds its ``pclk`` registers. Each chain holds at
 most 1,000 flip-flops of one clock domain (the tile's chains hold 854 and 855
 in the build of commit 91ecaf6). The chains are stitched in the layout, so
 only the final netlist shifts, and the RTL ties every ``scan_out`` bit low.
@@ -232,8 +235,9 @@ black box with its LEF pins, and the testbench uses the behavioural model
 What the chip provides
 ----------------------
 
-- ``clk`` at 680 ps and ``pclk`` at 10 ns, asynchronous, and both at 5.0 ns in
-  the shift mode, balanced to the block's mean register arrival as above.
+- ``clk`` at 680 ps and ``pclk`` at 10 ns, or slower as section Clocks
+  allows, asynchronous, and both at 5.0 ns in the shift mode, balanced to the
+  block's mean register arrival as above.
 - Each reset low for at least its minimum, asserted at any time.
 - ``scan_en`` held at 0 outside the shift mode.
 - The stream engine next to the west edge, and an APB master, within the

@@ -40,6 +40,10 @@ scan_in[W-1:0]         in          scan chain inputs
 scan_out[W-1:0]        out         scan chain outputs
 ====================== ===== ===== ==============================================
 
+The periods in the table are the rated ones. In the functional mode either
+clock may run slower, as long as the ``clk`` period stays at most half the
+``pclk`` period (Baskunchak-LBM specification, section Resets).
+
 Scan chain ``t*11 + n`` (``t`` below ``N_TILES``, ``n`` below 11) is chain
 ``n`` of tile ``t``. Chains ``N_TILES*11`` to ``N_TILES*11 + 18`` are the
 top's own ``clk`` chains, and the last chain holds the ``pclk`` registers. The
@@ -98,17 +102,17 @@ other becomes current. A count of 0 completes at once without a swap, and
 ``s_axis_tready`` does not fall. During a run both stream ports hold
 ``tready`` and ``tvalid`` low; ``s_axis_tready`` is low from the cycle after
 the core accepts the start until the last write of the last timestep has
-landed. The core refuses a start that arrives while a load is
-in progress, and the command then completes with ``refused`` set and nothing
-run. This includes a start that the core decides in the cycle in which the
-first beat of a load is taken.
+landed. The core refuses a start that arrives while a load is in progress, a
+count of 0 included, and the command then completes with ``refused`` set and
+nothing run. This includes a start that the core decides in the cycle in
+which the first beat of a load is taken.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses. ``pready`` is high (no wait
 states) except while the APB domain is in reset. Reads have no side effects.
-Unused bits read 0.
+Unused bits read 0 and are ignored on writes.
 
 ======= ============ ==== ====================================================
 Address Name         Type Contents
@@ -134,9 +138,11 @@ Bit     Name            Meaning
                         command
 3       current         the current buffer (0 for A)
 4       load_active     a load is in progress
-5       unload_active   an unload is in progress
-8       load_error      a load's ``tlast`` was misplaced; sticky in the core,
-                        cleared when the core accepts the next start
+5       unload_active   an unload is in progress, until its last beat is
+                        taken
+8       load_error      a load's ``tlast`` was misplaced. Sticky in the core,
+                        and cleared when the core takes a start that it does
+                        not refuse, a count of 0 included
 9       refused         the core refused the last start; cleared by the next
                         command write
 10      dropped         a pending command was dropped because the core domain
@@ -162,7 +168,8 @@ A CONTROL write of 0 does nothing and is not refused.
 A command completes as follows. When it completes, ``done`` is set, ``busy``
 falls, and ``COMPLETED`` holds the run's count (0 for an unload or a refused
 start). If the core domain goes into reset while a command is pending, the
-command is dropped: ``busy`` falls, ``dropped`` is set and ``done`` stays 0.
+command is dropped: ``busy`` falls, ``dropped`` is set, ``done`` stays 0 and
+``COMPLETED`` keeps its value.
 
 Resets
 ------
@@ -178,18 +185,18 @@ its port.
 ========= ======================= =============================================
 Reset     Minimum low time        Effect of this reset alone
 ========= ======================= =============================================
-rst_n     40 ns (4 ``pclk``       Stops any run, load or unload. Both stream
-          periods, 59 ``clk``     ports hold ``tready`` and ``tvalid`` low
-          periods)                until the reset has ended, and the output
+rst_n     40 ns or 4 ``pclk``     Stops any run, load or unload. Both stream
+          periods, whichever is   ports hold ``tready`` and ``tvalid`` low
+          longer                  until the reset has ended, and the output
                                   FIFO is emptied. The current buffer returns
                                   to A and ``load_error`` clears. The tiles'
                                   valid bits clear. The register file sees
                                   ``core_ready`` fall and drops a pending
                                   command. Register values in the ``pclk``
                                   domain are kept.
-presetn   40 ns (4 ``pclk``       Clears the register file and any pending
-          periods)                command, holds ``pready`` low until the
-                                  reset has ended. A run or unload in the core
+presetn   40 ns or 4 ``pclk``     Clears the register file and any pending
+          periods, whichever is   command, holds ``pready`` low until the
+          longer                  reset has ended. A run or unload in the core
                                   goes on to its end and its completion is not
                                   reported. The core never starts a run or an
                                   unload because of this reset.

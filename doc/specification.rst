@@ -232,8 +232,8 @@ never meet on a bank. The loaded buffer becomes current at the edge that
 writes its last beat. If an unload is in progress at that edge, the loaded
 buffer becomes current when the unload ends instead, so that the unload sends
 one sub-block throughout. An unload counts as in progress from the second
-cycle after the core takes its request, so an unload taken just before the
-last write sends the loaded sub-block.
+cycle after the core takes its request until its last beat is taken, so an
+unload taken just before the last write sends the loaded sub-block.
 
 Commands
 --------
@@ -337,24 +337,37 @@ only the request fall. A command that it is running then ends without an
 acknowledge, as described under `Commands`_, so this reset never starts or
 stops a run.
 
-The minimum of four ``pclk`` periods is long enough for every step below.
+The steps below hold in the functional mode, with each reset low for at
+least four ``pclk`` periods and the ``clk`` period at most half the ``pclk``
+period.
 
 - An APB reset that is low for four ``pclk`` periods spans four rising edges.
   The first may be lost to metastability, the next two fill the
   synchronizer, and the fourth applies the reset to every register of the
-  domain.
-- The core reset is much longer than its own synchronizer needs (about 59
-  ``clk`` periods against three). It must be long enough for the register file to
-  see ``core_ready`` fall, or a pending request would stay high and never be
+  domain. The synchronizer also takes two edges to release the reset, so the
+  registers take it at three edges at least, and the first CONTROL write
+  after the reset completes at least three ``pclk`` periods after the
+  request fell.
+- The core reset lasts at least eight ``clk`` periods, against four for its
+  own synchronizer. It must be long enough for the register file to see
+  ``core_ready`` fall, or a pending request would stay high and never be
   acknowledged. ``core_ready`` is low for the length of the reset to within
-  one ``clk`` period, which spans at least three ``pclk`` edges. At most one
-  of them is lost to metastability.
+  one ``clk`` period, at least three and a half ``pclk`` periods, which
+  spans at least three ``pclk`` edges. At most one of them is lost to
+  metastability.
 - The tile's gate is open from the first cycle of the tile's reset, so one
-  enabled edge clears the valid bits. The reset lasts more than 50 ``clk``
-  cycles at the tile.
-- After an APB reset the request stays low for at least two ``pclk``
-  periods before a new CONTROL write can raise it, which spans many ``clk``
-  edges, so the core always sees the fall.
+  enabled edge clears the valid bits. The tile's reset follows the core's by
+  one ``clk`` edge and lasts as long.
+- After an APB reset has lowered the request, the core can still see it
+  high for up to three ``clk`` edges and take it at the third. An
+  acknowledge that is high then, or rises at those edges, falls by the
+  fourth. Four ``clk`` periods are at most two ``pclk`` periods, so all of
+  this is over at least one ``pclk`` period before the first CONTROL write
+  after the reset, and a new command never takes the old acknowledge for its
+  own. The request is low for at least six ``clk`` periods, so the core
+  always sees the fall. These steps need only four ``clk`` periods to be
+  shorter than three ``pclk`` periods, and the rule on the clock periods
+  keeps one ``pclk`` period in hand.
 
 Scan
 ----

@@ -96,7 +96,7 @@ Runs
 ----
 
 A start command runs ``TIMESTEPS`` timesteps with the coefficients in
-``COEF0`` to ``COEF14``, which the core captures when it accepts the start.
+``COEF0`` to ``COEF14``, as they stand when its CONTROL write is accepted.
 Each timestep reads the current buffer and writes the other, and then the
 other becomes current. A count of 0 completes at once without a swap, and
 ``s_axis_tready`` does not fall. During a run both stream ports hold
@@ -194,12 +194,13 @@ rst_n     40 ns or 4 ``pclk``     Stops any run, load or unload. Both stream
                                   ``core_ready`` fall and drops a pending
                                   command. Register values in the ``pclk``
                                   domain are kept.
-presetn   40 ns or 4 ``pclk``     Clears the register file and any pending
-          periods, whichever is   command, holds ``pready`` low until the
-          longer                  reset has ended. A run or unload in the core
-                                  goes on to its end and its completion is not
-                                  reported. The core never starts a run or an
-                                  unload because of this reset.
+presetn   40 ns or 4 ``pclk``     Clears the register file and holds
+          periods, whichever is   ``pready`` low until the reset has ended. A
+          longer                  run or unload in the core goes on to its
+                                  end. A pending command is either lost or
+                                  runs as written to its end. No completion
+                                  is reported. The core never starts a run or
+                                  an unload because of this reset.
 ========= ======================= =============================================
 
 The core accepts a command only after it has seen the request low since its

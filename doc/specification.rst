@@ -245,24 +245,32 @@ through a four-phase handshake.
 ====== ====== ===============================================================
 Phase  Domain Action
 ====== ====== ===============================================================
-1      pclk   the write is accepted, the command kind is held, ``busy`` is
-              set, and the request rises once the acknowledge is low
-2      clk    the core sees the request, captures the kind, the timestep count
-              and the coefficients, runs or refuses the command, sets the
-              completed count and the refused flag, and raises the acknowledge
+1      pclk   the write is accepted, the command kind, TIMESTEPS and the
+              coefficients are copied into the held data, ``busy`` is set,
+              and the request rises once the acknowledge is low
+2      clk    the core sees the request, captures the kind and the timestep
+              count from the held data and the coefficients one cycle later,
+              runs or refuses the command, sets the completed count and the
+              refused flag, and raises the acknowledge
 3      pclk   the register file sees the acknowledge, copies the count and the
               refused flag, sets ``done``, clears ``busy`` and lowers the
               request
 4      clk    the core sees the request low and lowers the acknowledge
 ====== ====== ===============================================================
 
-The held data cannot change while the request is high, because writes to
-TIMESTEPS and the coefficients are refused while ``busy`` is set. The count
-and the refused flag stay stable from phase 2 until the core accepts the next
-command, which cannot happen before phase 4. The acknowledge is raised only
-when the command has completed or been refused, so ``done`` and ``COMPLETED``
-change together. The core decides in the cycle after it takes a request, and
-a count of 0 completes then.
+The held data lasts from the accepted CONTROL write until the next one, and
+no reset clears it. The TIMESTEPS and coefficient registers that APB reads
+and writes are kept apart from it. The next CONTROL write can be accepted
+only after ``busy`` has fallen, and ``busy`` falls in one of three ways. The
+acknowledge rises no earlier than the capture. A drop follows a core reset,
+which ends the command. After an APB reset the core's last capture is over
+before the first CONTROL write (see `Resets`_). A command met by an APB
+reset is therefore either lost or runs as written. The count and the refused
+flag stay stable from phase 2 until the core accepts the next command, which
+cannot happen before phase 4. The acknowledge is raised only when the
+command has completed or been refused, so ``done`` and ``COMPLETED`` change
+together. The core decides in the cycle after it takes a request, and a
+count of 0 completes then.
 
 Most refusals are decided in the register file with ``pslverr``. The register
 file sees the core's load and unload state through synchronizers that lag,
@@ -302,8 +310,9 @@ command request                 pclk to    four-phase level, synchronizer
                                 clk
 command acknowledge             clk to     four-phase level, synchronizer
                                 pclk
-command kind, timestep count,   pclk to    held data, stable while the
-coefficients                    clk        request is high
+command kind, timestep count,   pclk to    held data, from an accepted
+coefficients                    clk        CONTROL write until the next one,
+                                           not cleared by a reset
 completed count, refused flag   clk to     held data, stable while the
                                 pclk       acknowledge is high
 ``core_ready``                  clk to     synchronizer
@@ -332,10 +341,10 @@ controller's reset value of ``clk_en`` is 0. The register file sees
 ``core_ready`` fall, drops a pending command, and refuses commands until
 ``core_ready`` has risen again.
 
-An APB reset alone clears the register file and its request. The core sees
-only the request fall. A command that it is running then ends without an
-acknowledge, as described under `Commands`_, so this reset never starts or
-stops a run.
+An APB reset alone clears the register file and its request, but not the
+held data of the command crossing. The core sees only the request fall. A
+command that it is running then ends without an acknowledge, as described
+under `Commands`_, so this reset never starts or stops a run.
 
 The steps below hold in the functional mode, with each reset low for at
 least four ``pclk`` periods and the ``clk`` period at most half the ``pclk``
@@ -359,15 +368,16 @@ period.
   enabled edge clears the valid bits. The tile's reset follows the core's by
   one ``clk`` edge and lasts as long.
 - After an APB reset has lowered the request, the core can still see it
-  high for up to three ``clk`` edges and take it at the third. An
-  acknowledge that is high then, or rises at those edges, falls by the
-  fourth. Four ``clk`` periods are at most two ``pclk`` periods, so all of
-  this is over at least one ``pclk`` period before the first CONTROL write
-  after the reset, and a new command never takes the old acknowledge for its
-  own. The request is low for at least six ``clk`` periods, so the core
-  always sees the fall. These steps need only four ``clk`` periods to be
-  shorter than three ``pclk`` periods, and the rule on the clock periods
-  keeps one ``pclk`` period in hand.
+  high for up to three ``clk`` edges, take it at the third and capture the
+  coefficients at the fourth. An acknowledge that is high then, or rises at
+  those edges, falls by the fourth. Four ``clk`` periods are at most two
+  ``pclk`` periods, so all of this is over at least one ``pclk`` period
+  before the first CONTROL write after the reset, which is the first that
+  can change the held data, and a new command never takes the old
+  acknowledge for its own. The request is low for at least six ``clk``
+  periods, so the core always sees the fall. These steps need only four
+  ``clk`` periods to be shorter than three ``pclk`` periods, and the rule on
+  the clock periods keeps one ``pclk`` period in hand.
 
 Scan
 ----

@@ -106,8 +106,10 @@ set clock_route_seeds 4
 set clock_slew_slack 2.0
 
 # setup slack that the ECO stage's last repair aims at beyond its reading of
-# sign-off, in ps
-set eco_setup_margin 5.0
+# sign-off, in ps. The reading takes late data 3% slower than the router's
+# extraction, but the long transport nets read 3.6% slower at sign-off and
+# their capture clock 5 ps earlier, so 5 ps left one at +3.1 ps.
+set eco_setup_margin 15.0
 
 # recovery holds slew to 300 ps, as the ECO stage's second pass does
 set recover_max_transition 300

@@ -5,9 +5,9 @@
 # sign-off (runs/top_signoff_3.rst). Late data are read 3% slower, without
 # crosstalk, which sign-off does not count, and slew is held to 300 ps
 # against the libraries' 320 ps.
-# Without a margin the repair stopped where the aim read zero, which left the
-# coefficient paths to tile 3 at +12.9 ps at sign-off. With $eco_setup_margin
-# (5 ps at the top) they ended at +25.2 ps, still the worst, for no more area.
+# Without a margin the repair stops where the aim reads zero, and paths whose
+# long wires read more than 3% slower at sign-off end short of it, so it aims
+# $eco_setup_margin beyond (the level's settings).
 set_opt_config -area_per_period 20
 set_signoff_aim -share 1.03 -coupling 1 -stacks 0 -early 1 -ports 0
 set_max_transition 300 [current_design]

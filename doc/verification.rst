@@ -439,17 +439,10 @@ second reset. Every case prints its outcome, and the bench prints the number
 of failed cases of each kind. ``RESET_QUEUED_OPTIONS`` passes plusargs to the
 bench, such as ``+first_cycle=0 +last_cycle=2`` for a shorter sweep.
 
-On the RTL of commit 6a91503 every case passes. B is lost where the register
-file takes the reset more than one cycle before E1 or E, and otherwise it
-runs or is sent, at every phase. On the RTL of commit 9ce9319 the bench
-fails in 51 of 510 cases. These are the 17 queued starts whose reset is
-taken between E1 + 1 and E1 + 2, where B runs one timestep with every
-coefficient 0, and the 34 queued unloads whose reset is taken within one
-cycle of E, where B is lost and ``load_error`` reads 0::
-
-    reset-queued: queued start, reset at E1 +696 ps: B ran, unload gives one timestep with zero coefficients on A's result, 1 errors
-    reset-queued: error at 1740872.836 ns: queued unload, reset at E -624 ps, after the second reset: STATUS 0000000c, expected 0000010c
-    reset-queued: 510 cases, 51 failed: queued start 17 of 255, queued unload 34 of 255
+B is lost where the register file takes the reset more than one cycle
+before E1 or E, and otherwise it runs or is sent. The run record
+``top_held_command`` gives the bench's result on the design and on the
+register file without the held copy.
 
 Mutant tests
 ------------

@@ -99,7 +99,7 @@ reason = "the asynchronous APB reset, asserted at once and released through its 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.timesteps", "u_register_file.coefficients", "u_register_file.command_unload"]
-reason = "held data, stable while the command request is high; the core takes it when the synchronized request rises"
+reason = "held data, loaded by an accepted CONTROL write and kept, through an APB reset too, until the next; the core takes it when the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"

@@ -91,4 +91,12 @@ top_channels (T2)     894c4c0   eco         +14.5     0          +12.3   0      
 top_channels (T3)     e84afb8   route       +1.4      0          +6.4    0         0         not read
 top_channels (T3)     e84afb8   eco         stopped   not read   not     0         2 opens   not read
                                                                  read
+top_held_command      6a91503   grt         -205.0    -8,694     +9.3    0         not run   not read
+top_held_command      6a91503   route       -7.0      -9         +8.6    0         0         not read
+top_held_command      6a91503   eco         +3.0      0          +8.1    0         0         not read
+top_held_command      4365304   eco         +24.0     0          +8.2    0         0         not read
+release_1_5_signoff   ac7fd7a   recover     +21.1     0          +8.2    0         0         12,196
+release_1_5 (skew)    ac7fd7a   grt         -383.7    -10,552    +7.5    0         not run   not read
+release_1_5 (skew)    ac7fd7a   route       -26.6     -3,342     +5.5    0         0         not read
+release_1_5 (skew)    ac7fd7a   recover     +5.0      0          +1.9    0         0         not read
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

@@ -6,3 +6,8 @@
 # timing repair can move clock pins too.
 source flow/lbm_top/clock_rules.tcl
 repair_clock_slew $clock_slew_limit 3 $::env(OUTPUT)_clock.spef $::env(OUTPUT)_drc.rpt
+# The skew of clk, once the slew repair has set the drivers
+# (flow/lbm_top/clock_skew.tcl).
+source flow/lbm_top/clock_skew.tcl
+balance_clock_skew clk $clock_skew_corner $clock_skew_goal $clock_skew_rounds \
+  $::env(OUTPUT)_clock.spef $::env(OUTPUT)_drc.rpt

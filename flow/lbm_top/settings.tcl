@@ -104,6 +104,13 @@ set clock_leaf_layers M4-M7
 # rule back.
 set clock_route_seeds 4
 set clock_slew_slack 2.0
+# Skew of clk that the ECO stage's leaf resizing aims at, in ps, and the
+# corner at which it is measured (flow/lbm_top/clock_skew.tcl); the clock
+# plan allows 60 ps at SS, and sign-off's extraction and the last timing
+# repair move single leaves by a few ps.
+set clock_skew_goal 50.0
+set clock_skew_corner SS
+set clock_skew_rounds 2
 
 # setup slack that the ECO stage's last repair aims at beyond its reading of
 # sign-off, in ps. The reading takes late data 3% slower than the router's

@@ -53,6 +53,15 @@ set mesh_pitch 8.0
 set mesh_width 1.6
 # the mesh and bumps as the ECO stage reinforces them
 set eco_mesh_width 2.0
+# the core grid's M5 straps, whose supplies alternate from the first named
+# here (flow/lbm_top/pdn.tcl)
+set core_m5_width 0.12
+set core_m5_pitch 5.4
+set core_m5_offset 1.35
+set core_m5_nets {VSS VDD}
+# the largest distance from a pair channel's end to its first strap of each
+# supply, in um, beyond which the channel gets a strap near that end
+set channel_strap_gap 2.0
 set eco_bump_length 24.0
 
 # placement

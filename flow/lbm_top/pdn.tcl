@@ -43,13 +43,24 @@ proc channel_strap_offsets {} {
     } else {
       dict set sides $direction east [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
     }
+    dict set sides $direction south [ord::dbu_to_microns [$box yMin]]
+    dict set sides $direction north [ord::dbu_to_microns [$box yMax]]
   }
-  set channels {}
+  # channels by their ends, with the span of their banks
+  set spans [dict create]
   dict for {direction ends} $sides {
-    lappend channels [list [dict get $ends west] [dict get $ends east]]
+    set key [list [dict get $ends west] [dict get $ends east]]
+    set south [dict get $ends south]
+    set north [dict get $ends north]
+    if {[dict exists $spans $key]} {
+      lassign [dict get $spans $key] low high
+      set south [expr {min($south, $low)}]
+      set north [expr {max($north, $high)}]
+    }
+    dict set spans $key [list $south $north]
   }
   set offsets {}
-  foreach channel [lsort -unique $channels] {
+  dict for {channel span} $spans {
     lassign $channel west east
     # the core grid's straps that reach the channel's rails: the first
     # supply at the grid's offset, the second half a pitch later; the grid
@@ -91,16 +102,16 @@ proc channel_strap_offsets {} {
         set place [lindex $free 0]
         set free [lrange $free 1 end]
         if {abs($place - [set $end]) <= $gap - 1.0} {
-          lappend offsets [list $net [expr {$place - $x0}]]
+          lappend offsets [list $net [expr {$place - $x0}] {*}$span]
         }
       }
     }
   }
   return $offsets
 }
-foreach strap [channel_strap_offsets] {
+set channel_straps [channel_strap_offsets]
+foreach strap $channel_straps {
   lassign $strap net offset
-  puts [format "pdn: channel strap of %s at x %.3f um" $net [expr {$offset + [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]}]]
   add_pdn_stripe -grid core -layer M5 -width $core_m5_width -pitch $core_m5_pitch -offset $offset \
     -nets $net -number_of_straps 1
 }
@@ -127,6 +138,54 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8}
 
 pdngen
+
+# The grid draws each channel strap over the whole core, but it serves only
+# its channel's rails: south of the bank band it would cross the channels
+# between the tiles, whose nets run north on M5, and global routing then
+# overflowed between tiles 0 and 1 (996 nets over 1,024 tracks). Each
+# channel strap is cut back to the span of its channel's banks, and its vias
+# beyond that span, other than those between M1 and M2, go with it.
+proc trim_channel_strap {net x south north} {
+  set block [ord::get_db_block]
+  set m5 [[$block getTech] findLayer M5]
+  set x [ord::microns_to_dbu $x]
+  set south [ord::microns_to_dbu $south]
+  set north [ord::microns_to_dbu $north]
+  set half [ord::microns_to_dbu [expr {$::core_m5_width / 2}]]
+  set cut 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {abs($middle - $x) > $half} continue
+      if {[$box isVia]} {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {($y < $south || $y > $north) && [[$via getBottomLayer] getName] ne "M1"} {
+          odb::dbSBox_destroy $box
+          incr cut
+        }
+      } elseif {[$box getTechLayer] eq $m5 && ([$box yMin] < $south || [$box yMax] > $north)} {
+        set shape [$box getWireShapeType]
+        set y0 [expr {max([$box yMin], $south)}]
+        set y1 [expr {min([$box yMax], $north)}]
+        odb::dbSBox_destroy $box
+        if {$y1 > $y0} {
+          odb::dbSBox_create $swire $m5 [expr {$x - $half}] $y0 [expr {$x + $half}] $y1 $shape
+        }
+      }
+    }
+  }
+  return $cut
+}
+foreach strap $channel_straps {
+  lassign $strap net offset south north
+  set x [expr {$offset + [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]}]
+  set cut [trim_channel_strap $net $x $south $north]
+  puts [format "pdn: channel strap of %s at x %.3f um, y %.3f to %.3f um, %d vias cut" $net $x $south $north $cut]
+}
 
 # bump landings
 source flow/lbm_top/bumps.tcl

@@ -143,8 +143,9 @@ pdngen
 # its channel's rails: south of the bank band it would cross the channels
 # between the tiles, whose nets run north on M5, and global routing then
 # overflowed between tiles 0 and 1 (996 nets over 1,024 tracks). Each
-# channel strap is cut back to the span of its channel's banks, and its vias
-# beyond that span, other than those between M1 and M2, go with it.
+# channel strap is cut back to the span of its channel's banks, and its
+# stacks beyond that span, the vias above M2 and their landing pads, go with
+# it; the grid check found the pads left on M3 unconnected.
 proc trim_channel_strap {net x south north} {
   set block [ord::get_db_block]
   set m5 [[$block getTech] findLayer M5]
@@ -155,19 +156,23 @@ proc trim_channel_strap {net x south north} {
   set cut 0
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
+      # the strap and the vias and landing pads of its stacks, centred on
+      # it; the rails and the straps across it are far wider
       set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {abs($middle - $x) > $half} continue
+      if {abs($middle - $x) > $half || [$box xMax] - [$box xMin] > 4 * $half} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {[$box isVia]} {
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set via [$box getTechVia]
         if {$via eq "NULL"} {
           set via [$box getBlockVia]
         }
-        if {($y < $south || $y > $north) && [[$via getBottomLayer] getName] ne "M1"} {
-          odb::dbSBox_destroy $box
-          incr cut
-        }
-      } elseif {[$box getTechLayer] eq $m5 && ([$box yMin] < $south || [$box yMax] > $north)} {
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      if {[$layer getName] in {M1 M2}} continue
+      if {![$box isVia] && $layer eq $m5} {
+        if {[$box yMin] >= $south && [$box yMax] <= $north} continue
         set shape [$box getWireShapeType]
         set y0 [expr {max([$box yMin], $south)}]
         set y1 [expr {min([$box yMax], $north)}]
@@ -175,6 +180,9 @@ proc trim_channel_strap {net x south north} {
         if {$y1 > $y0} {
           odb::dbSBox_create $swire $m5 [expr {$x - $half}] $y0 [expr {$x + $half}] $y1 $shape
         }
+      } elseif {$y < $south || $y > $north} {
+        odb::dbSBox_destroy $box
+        incr cut
       }
     }
   }
@@ -184,7 +192,7 @@ foreach strap $channel_straps {
   lassign $strap net offset south north
   set x [expr {$offset + [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]}]
   set cut [trim_channel_strap $net $x $south $north]
-  puts [format "pdn: channel strap of %s at x %.3f um, y %.3f to %.3f um, %d vias cut" $net $x $south $north $cut]
+  puts [format "pdn: channel strap of %s at x %.3f um, y %.3f to %.3f um, %d stack shapes cut" $net $x $south $north $cut]
 }
 
 # bump landings

@@ -402,6 +402,28 @@ what the route stage's repair reached (-102 ps against -22 ps), and giving every
 changed the branches' delays after the builder had balanced them, so that
 setup missed by about 100 ps after routing (run ``top_clock_routing``).
 
+The builder balances the tree but, as the clock stage runs it, sets no
+bound on its skew. Below one parent, a leaf with 22 to 30 flip-flops clocks
+them about 10 ps sooner as a BUFx12f than as a BUFx8, and the builder gives
+both sizes. The ECO stage therefore sizes leaves after the slew repair and
+ahead of its last timing repair (``flow/lbm_top/clock_skew.tcl``): a leaf
+whose flip-flops lie more than 25 ps (half of the 50 ps aimed at) before or
+after the mean arrival at SS takes the next weaker or stronger buffer of the
+tree's three, in up to two rounds measured on extracted wires. On the
+layout of commit 0f717f6 the ``clk`` tree spread over 64.5 ps at SS after
+routing: its earliest flip-flops, the bank pairs' read data registers, hung
+from the BUFx12f leaves of one branch near the east end of the bank band,
+and its latest, the feeder's tile input registers, from the BUFx8 leaves at
+the far end of a 100 um column at the west end of the tile row. Each round
+changed 15 leaves, the skew fell to 56.8 and then 53.3 ps, and the clock
+tree report read 54.3 ps after the last repair and the leakage recovery.
+Sizing a parent instead did not serve: a BUFx24 above the latest leaves made
+them later (479.7 to 483.4 ps), since it loads its own parent more. A bound
+on skew given to the tree builder (40 ps) left 67.6 ps after routing (run
+``release_1_5_signoff``). The release layout's tree, built on the grid with
+the channel straps below, spread over 42.6 ps after routing, inside the
+band, and the stage changed no leaf (run ``release_1_6_signoff``).
+
 Pins
 ----
 
@@ -436,6 +458,8 @@ Layer              Width (um) Pitch (um)  Reaches
 ================== ========== =========== ============================
 M1, M2             0.018      rows        cell rails
 M5                 0.12       5.4         the rails, over the rows
+M5 in pair         0.12       one at an   the channel's rail ends
+channels                      end         (see below)
 M5 over banks      0.12       4.32        bank supply straps on M4
 M6                 0.288      10.8        M5 and M7
 M6, north edge     0.288      one, VSS    M5 and M7 at the north edge
@@ -461,6 +485,19 @@ move the placement, and that layout ended detailed routing 114 ps short of
 exactly (runs/top_signoff_3.rst). The vias from M6 to M7 use a cut
 pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, since the
 default arrays break the kit's via spacing there.
+
+A pair channel's rails reach M5 only through the straps that lie inside its
+14 um, two or three of each supply, since the banks' halos cut the others,
+and the 5.4 um pitch does not divide the column pitch. A rail end could lie
+5.5 um from its supply's nearest strap, and such ends set the top's worst
+drop: on the layout of commit 0f717f6, one repair buffer at the west end of
+a VDD rail that took 8.0 uW, where release 1.5's took 2.2 uW, raised the
+worst drop by 1.1 mV, to 2.00% on VDD and 2.12% on VSS. The floorplan
+therefore gives each channel end whose supply's nearest strap lies more than
+2 um from it one more M5 strap of that supply, midway between two straps of
+the core grid, so that it keeps their spacing (``flow/lbm_top/pdn.tcl``).
+The ten channels get 20 such straps, one at each end, and every rail end
+lies within 2 um of a strap of its supply.
 
 The block is fed from a bump array on M9. As an integration assumption the
 bumps stand 40 um apart in both directions and alternate between VDD and

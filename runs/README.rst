@@ -99,4 +99,12 @@ release_1_5_signoff   ac7fd7a   recover     +21.1     0          +8.2    0      
 release_1_5 (skew)    ac7fd7a   grt         -383.7    -10,552    +7.5    0         not run   not read
 release_1_5 (skew)    ac7fd7a   route       -26.6     -3,342     +5.5    0         0         not read
 release_1_5 (skew)    ac7fd7a   recover     +5.0      0          +1.9    0         0         not read
+release_1_6 (skew)    0f717f6   eco         +28.4     0          +8.9    0         0         not read
+release_1_6 (straps)  b3fce96   grt         stopped   not read   not     overflow  not run   not read
+                                                                 read
+release_1_6 (straps)  f1c66f1   grt         -150.9    not read   +8.1    0         not run   not read
+release_1_6 (straps)  f1c66f1   recover     +17.8     0          +12.8   0         0         not read
+release_1_6_signoff   147dc80   grt         -93.9     -1,180     +8.0    0         not run   not read
+release_1_6_signoff   147dc80   route       +16.2     0          +5.2    0         0         not read
+release_1_6_signoff   147dc80   recover     +21.0     0          +9.2    0         0         12,143
 ===================== ========= =========== ========= ========== ======= ========= ========= ==========

@@ -384,7 +384,8 @@ buffer (BUFx24) as its driver, centred on its loads, which lowers the
 driver's term, and the wide rule on M6, which lowers the wire's, and is
 routed again on M6 and M7 alone. A net that the rule made slower gets its
 former rule back, and one still over the limit with it has its loads split
-between its driver and a copy. A net behind a buffer weaker than x12 is
+between its driver and a copy, and both halves keep the rule and are routed
+on any layer. A net behind a buffer weaker than x12 is
 split at once, because an upsized driver slows the weaker net above it and
 every flop behind that net, and a driver weaker than the tree's BUFx12f is
 given BUFx12f, not BUFx24 (run ``top_transport_stage``). On M4
@@ -394,9 +395,11 @@ minimum width: with the rule on M7 as well, the router joined two parallel
 M7 runs of the net by a short M6 jog and left a 0.032 um gap inside it,
 which sign-off's routing check failed and which the kit's M7, which takes
 rectangles only, allows no patch for. Each such net costs five tracks of M6
-along its M6 runs; on the release layout two nets took it, the root net
-(117 um of wire, 100 um of it on M6) and one upper net (172 um, 59 um on
-M6). Giving the rule alone in the route stage, before drivers were
+along its M6 runs. On the layout of release 1.6 one upper net took it, and
+the ECO stage split it between its BUFx24 driver and a BUFx24 copy, two
+loads each: the halves have 110 and 107 um of wire, 32 and 3 um of it on
+M6 and most of the rest on M7 (the release's DEF, run
+``release_1_6_signoff``); the root net keeps the builder's rule. Giving the rule alone in the route stage, before drivers were
 upsized, centred and split as above, changed
 what the route stage's repair reached (-102 ps against -22 ps), and giving every upper net a rule of the table when the tree is built
 changed the branches' delays after the builder had balanced them, so that

@@ -6,7 +6,7 @@ four instances (``N_TILES``) of the hardened tile ``lbm_tile`` and 38
 ``fakeram_256x128`` macros. The chip carries 16 such blocks. The block is
 L-shaped, with all its signal pins on the west edge, and it takes its supply
 from a bump array on M9. Both levels are routed and their views are built
-by ``make handoff``. Both levels are signed off (release 1.4); the open
+by ``make handoff``. Both levels are signed off (release 1.6); the open
 items are listed with the project's status.
 
 Outline and pins
@@ -90,11 +90,12 @@ bumps is not part of this share.
 
 The block draws its highest current during a run, when all 38 SRAMs are
 accessed in every cycle (114 mW for the SRAMs alone). The sign-off power
-check of release 1.4 (release_1_4_signoff, on the recovered layouts) puts
-the block at 0.58 W (579 mW) in the testbench's sustained workload, with
+check of release 1.6 (release_1_6_signoff, on the recovered layouts) puts
+the block at 0.58 W (580.5 mW) in the testbench's sustained workload, with
 each tile at 57.7 mW. The SRAMs' share is an estimate, since their model is
-typical only. The top's static drop in that run is 1.71% on VDD and 1.60% on
-VSS, within its 2% share, and the tile's own drop is 0.54%.
+typical only. The top's static drop in that run is 1.41% on VDD and 1.49% on
+VSS, within its 2% share, and the tile's own drop is 0.54% on VDD and 0.52%
+on VSS, within its 1%.
 
 Clocks
 ------
@@ -112,19 +113,23 @@ clock uncertainty is 20 ps for setup and 8 ps for hold on both clocks in
 every mode. The block has no clock divider, PLL or generated clock. Each tile
 gates its own clock at the root of its tree, inside its macro.
 
-The top's ``clk`` tree reaches its flip-flops at 414.7 to 466.3 ps at SS
-(mean 441.0 ps; 259.6 to 287.7 ps, mean 272.6 ps, at FF) and its ``pclk``
-tree at 119.9 to 127.8 ps, on the recovered layout of release 1.4 (run
-release_1_4_signoff, ``make clock-tree-lbm_top``). Every SRAM clock pin is
-21.7 to 46.0 ps ahead of the mean flip-flop at SS and 8.3 to 29.8 ps at FF,
-and no pin of the tree passes 72.0 ps of slew. One upper tree buffer is a
-BUFx24 driving a net with a 0.16 um rule on M6, and three upper nets are
-split between their buffer and a copy, inside the block, whose layers up to
-M7 the chip does not route over. The tile's insertion delay,
+The top's ``clk`` tree reaches its flip-flops at 429.0 to 471.6 ps at SS
+(mean 448.5 ps; 261.4 to 293.6 ps, mean 274.4 ps, at FF) and its ``pclk``
+tree at 123.7 to 129.7 ps at SS (mean 125.7 ps; 76.0 to 82.6 ps, mean 78.5
+ps, at FF), on the recovered layout of release 1.6 (run
+release_1_6_signoff, ``make clock-tree-lbm_top``). The port registers of
+``clk`` lie 10.8 ps before to 5.5 ps after the mean at SS, and those of
+``pclk`` 2.0 ps before to 3.9 ps after it. Every SRAM clock pin is 17.5 to
+95.2 ps ahead of the mean flip-flop at SS and 4.0 to 59.9 ps at FF, and the
+worst pin of the tree has 72.4 ps of slew. One upper tree net is split
+between its driver, a BUFx24, and a BUFx24 copy, each driving two of its
+four loads, and both halves carry a 0.16 um rule on M6; the rest of the tree
+keeps the builder's buffers and rule. All of it lies inside the block, whose
+layers up to M7 the chip does not route over. The tile's insertion delay,
 from its ``clk`` pin to its registers for a rising edge, is read from its
 Liberty views (``max_clock_tree_path`` and ``min_clock_tree_path``, written
-by ``make handoff`` from an empty build at commit ced9530, the same
-figures as at commits 74be47d, bda323a, 7b0e2d4, 659e842 and 91ecaf6). It counts no driver of the pin.
+by ``make handoff`` in release 1.6's build of commit 147dc80). It counts no
+driver of the pin.
 
 ====== =========================== ===========================
 Corner 20 ps slew at ``clk``       80 ps slew at ``clk``
@@ -217,7 +222,7 @@ Chains 0 to 43 are the tiles' own, 11 for each tile, and chain ``11 t + n``
 is chain ``n`` of tile ``t``. Chains 44 to 62 hold the top's ``clk``
 registers, and chain 63 holds its ``pclk`` registers. Each chain holds at
 most 1,000 flip-flops of one clock domain (the tile's chains hold 854 and 855
-in the build of commit 91ecaf6). The chains are stitched in the layout, so
+in release 1.6's build). The chains are stitched in the layout, so
 only the final netlist shifts, and the RTL ties every ``scan_out`` bit low.
 In the shift mode the SRAMs are not accessed and every tile clock gate is
 open.
@@ -293,15 +298,15 @@ The views are checked by the sign-off command as follows.
 ================ ======================== ======================================
 View             Check                    Result
 ================ ======================== ======================================
-tile LEF, .lib   ``rebuilt``, by ``make   4 of 4 items passed, at commit ced9530
-                 handoff-check``          from an empty build (and at 74be47d)
+tile LEF, .lib   ``rebuilt``, by ``make   4 of 4 items passed in release 1.6's
+                 handoff-check``          build of commit 147dc80
 tile LEF         ``lef``                  does not apply, because it is a check
                                           of the cell and analog kinds, and on
                                           ASAP7 it stops with "asap7 has no
                                           deck for drawn layouts"
 tile LEF, .lib   ``macros`` of the top's  11 of 11 items passed in the top's
                  configuration            sign-off run of the same build
-                                          (release_1_4_signoff), whose tile LEF has
+                                          (release_1_6_signoff), whose tile LEF has
                                           the same sha256 (1c60481a)
 GDS              ``drc`` and ``lvs`` of   pass at both levels on the build's
                  each level's sign-off    GDS files, of which the hand-off
@@ -313,6 +318,6 @@ top SDC          ``sdc``, ``constrained`` judged on the source SDC in the
 
 ``make handoff-check`` writes the tile's LEF and its three Liberty views
 again from its routed database into ``build/handoff_check`` and runs the
-``rebuilt`` check on them against the handed-off files. At commit ced9530,
+``rebuilt`` check on them against the handed-off files. At commit 147dc80,
 from an empty build, ``make handoff`` built all eleven views, five of the
 tile and six of the top, and the manifest lists their sha256.

@@ -183,7 +183,7 @@ pins.
 Tile pins
 ---------
 
-With the pins spread over the edges, as in release 1.4, the ``f_in`` and
+With the pins spread over the edges, as committed, the ``f_in`` and
 ``f_out`` pins run from 2.26 to 160.56 um up the tile's west and east
 edges, and a net in a channel between tiles starts up to 160 um below the
 mouth. With ``data_pin_band`` set in the tile's settings, the data pins
